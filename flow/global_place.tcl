@@ -1,0 +1,171 @@
+source flow/load.tcl
+
+# rows by their lower edge
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_left [[$block getCoreArea] xMin]
+set core_bottom [[$block getCoreArea] yMin]
+
+# tie cells beside their loads
+repair_tie_fanout -separation 1 -max_fanout 8 [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 1 -max_fanout 8 [get_lib_pins sg13g2_tiehi/L_HI]
+
+# capture registers at the macro pins
+# Each register that takes a macro's read data is placed in the first free row beside its pin and fixed there,
+# because the read path has no time for a wire across the core.
+proc row_free {y x1 x2} {
+  if {![dict exists $::rows $y]} { return 0 }
+  set inside 0
+  foreach span [dict get $::rows $y] {
+    lassign $span left right
+    if {$x1 >= $left && $x2 <= $right} { set inside 1 }
+  }
+  if {!$inside || ![dict exists $::taken $y]} { return $inside }
+  foreach used [dict get $::taken $y] {
+    lassign $used left right
+    if {$x1 < $right && $x2 > $left} { return 0 }
+  }
+  return 1
+}
+set taken {}
+set halo [dbu $macro_halo]
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set pins_north [expr {[$macro getOrient] in {MX R180}}]
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        lappend registers [list [lindex [$iterm getAvgXY] 1] [$sink getInst]]
+      }
+    }
+  }
+  foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry pin_x register
+    set width [[$register getMaster] getWidth]
+    set x [expr {$core_left + round(($pin_x - $width / 2 - $core_left) / double($site_width)) * $site_width}]
+    if {$pins_north} {
+      set y [expr {$core_bottom + int(ceil(([$box yMax] + $halo - $core_bottom) / double($row_height))) * $row_height}]
+      set step $row_height
+    } else {
+      set y [expr {$core_bottom + (int(floor(([$box yMin] - $halo - $core_bottom) / double($row_height))) - 1) * $row_height}]
+      set step [expr {-$row_height}]
+    }
+    set placed 0
+    for {set tries 0} {$tries < 4 && !$placed} {incr tries} {
+      if {[row_free $y $x [expr {$x + $width}]]} {
+        set orient [lindex [dict get $rows $y] 0 2]
+        $register setOrient $orient
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        set placed 1
+        incr captured
+      }
+      set y [expr {$y + $step}]
+    }
+    if {!$placed} { puts "capture register [$register getName] left to placement" }
+  }
+}
+puts "capture registers placed at macro pins: $captured"
+
+# timing-driven global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains
+# The flip-flops are cut into equal vertical slices by placement, one chain each. A chain runs up the west half
+# of its slice and down the east half in bands of alternating direction, so it starts and ends near the south
+# edge, where the scan pins are.
+set scan_masters [dict values [dict create {*}$scan_cells]]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+set band [dbu $scan_band]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set slice [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+  set half [expr {[llength $slice] / 2}]
+  set order {}
+  foreach part [list [lrange $slice 0 [expr {$half - 1}]] [lrange $slice $half end]] direction {1 -1} {
+    set bands {}
+    foreach flop $part { dict lappend bands [expr {[lindex $flop 1] / $band}] $flop }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$direction < 0} { set keys [lreverse $keys] }
+    set forward [expr {$direction > 0}]
+    foreach key $keys {
+      set row [lsort -integer -index 0 [dict get $bands $key]]
+      if {!$forward} { set row [lreverse $row] }
+      lappend order {*}[lmap flop $row {lindex $flop 2}]
+      set forward [expr {!$forward}]
+    }
+  }
+  # no chain ends on a synchronizer's first stage
+  if {[string match *reset_sync* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+  lappend chains $order
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $q connect $net
+  }
+  return $net
+}
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set index 0
+foreach order $chains {
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
+    $scan_data connect $previous
+    set previous [output_net $inst]
+  }
+
+  # the scan output leaves its tie cell for the last flip-flop
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set loads [llength [$old getBTerms]]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $previous
+  incr index
+}
+puts "scan chains: [join [lmap order $chains {llength $order}] {, }] flip-flops"
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,79 @@
+# design
+set top chebec_nlm
+set site CoreSite
+set signal_layers Metal2-Metal5
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# floorplan
+# The outline is derived from synthesis while die_width is empty, and fixed here at RTL freeze.
+set die_width {}
+set die_height {}
+set aspect_ratio 1.3
+set target_utilization 0.62
+set core_margin_x 10.08
+set core_margin_y 11.34
+set band_width 200.0
+set channel_width 60.0
+set macro_gap 5.0
+set macro_halo 5.0
+set north_strip_prefix {g_frame[0].}
+set south_strip_prefix {g_frame[1].}
+set lane_prefix {g_lane[%d].}
+set north_lanes {0 1 2 3 4}
+set south_lanes {5 6 7 8 9}
+set lane_density 0.60
+set pin_zone 40.0
+set middle_height 200.0
+set region_type EXCLUSIVE
+
+# scan
+set scan_cells {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable scan_en
+set scan_chains 8
+set scan_band 20.0
+set clock_gate_master sg13g2_slgcp_1
+
+# pins
+set west_pin_layer Metal3
+set west_pin_file flow/west_pins.txt
+set west_group_gap 40.0
+set south_pin_layer Metal4
+set south_pins {
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  test_mode scan_en rst_n clk
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}
+set south_pin_pitch 10.08
+set south_pin_center 400.0
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 6.0
+
+# placement
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set place_density 0.62
+set reference_pattern {g_frame\[0\].u_window.ref_patch*}
+set paths_per_class 5
+
+# global route estimate
+set layer_adjustment 0.3
+set mouth_window 120.0
+
+# checks
+set repair_allowance 0.06
+
+# overrides for trial runs
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}
