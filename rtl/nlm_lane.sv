@@ -14,7 +14,7 @@ module nlm_lane
   output logic [WPIXEL_BITS-1:0] weighted_pixel
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 9;
   localparam int SQUARE_BITS = 2 * PIXEL_BITS;
   localparam int SSD_BITS = 24;
   localparam int CODE_HALF = CODE_BITS / 2;
@@ -47,39 +47,26 @@ module nlm_lane
     .gated_clk(lane_clk)
   );
 
-  // operand registers
-  patch_t                reference;
-  patch_t                candidate;
-  logic [CODE_BITS-1:0]  code_1;
-  logic [SCALE_BITS-1:0] scale_1;
-
-  always_ff @(posedge lane_clk) begin
-    if (issue_valid) begin
-      reference <= ref_patch;
-      candidate <= cand_patch;
-      code_1 <= cand_code;
-      scale_1 <= scale;
-    end
-  end
-
   // difference magnitudes
+  // The window's operand and reference registers hold their values through the issue cycle, so the lane
+  // takes them without a register of its own. That saves 200 flip-flops a lane.
   logic [8:0][PIXEL_BITS-1:0] magnitude;
   logic [CODE_BITS-1:0]       code_2;
   logic [SCALE_BITS-1:0]      scale_2;
   logic [PIXEL_BITS-1:0]      center_2;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[1]) begin
+    if (issue_valid) begin
       for (int i = 0; i < 9; i++) begin
         logic [PIXEL_BITS:0]   forward;
         logic [PIXEL_BITS-1:0] backward;
-        forward = {1'b0, reference[i]} - {1'b0, candidate[i]};
-        backward = candidate[i] - reference[i];
+        forward = {1'b0, ref_patch[i]} - {1'b0, cand_patch[i]};
+        backward = cand_patch[i] - ref_patch[i];
         magnitude[i] <= forward[PIXEL_BITS] ? backward : forward[PIXEL_BITS-1:0];
       end
-      code_2 <= code_1;
-      scale_2 <= scale_1;
-      center_2 <= candidate[4];
+      code_2 <= cand_code;
+      scale_2 <= scale;
+      center_2 <= cand_patch[4];
     end
   end
 
@@ -90,7 +77,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0]       center_3;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[2]) begin
+    if (valid[1]) begin
       for (int i = 0; i < 9; i++) begin
         square[i] <= SQUARE_BITS'(magnitude[i]) * SQUARE_BITS'(magnitude[i]);
       end
@@ -107,7 +94,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0] center_4;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[3]) begin
+    if (valid[2]) begin
       logic [SSD_BITS-1:0] total;
       total = '0;
       for (int i = 0; i < 9; i++) begin
@@ -127,7 +114,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0] center_5;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[4]) begin
+    if (valid[3]) begin
       product_low <= SSD_BITS'((PART_BITS'(ssd) * PART_BITS'(code_4[CODE_HALF-1:0])) >> CODE_HALF);
       product_high <= PART_BITS'(ssd) * PART_BITS'(code_4[CODE_BITS-1:CODE_HALF]);
       scale_5 <= scale_4;
@@ -141,7 +128,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0]    center_6;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[5]) begin
+    if (valid[4]) begin
       logic [PART_BITS-1:0] upper_sum;
       logic [SSD_BITS-1:0]  quotient;
       upper_sum = product_high + PART_BITS'(product_low);
@@ -163,7 +150,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0] center_7;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[6]) begin
+    if (valid[5]) begin
       logic [SCALED_BITS-1:0] scaled;
       scaled = SCALED_BITS'(distance) * SCALED_BITS'(scale_6);
       index <= scaled[13:8];
@@ -188,7 +175,7 @@ module nlm_lane
   );
 
   always_ff @(posedge lane_clk) begin
-    if (valid[7]) begin
+    if (valid[6]) begin
       if (beyond) begin
         upper <= '0;
         step <= '0;
@@ -206,7 +193,7 @@ module nlm_lane
   logic [PIXEL_BITS-1:0]  center_9;
 
   always_ff @(posedge lane_clk) begin
-    if (valid[8]) begin
+    if (valid[7]) begin
       // the low ones make the single subtraction floor the product, not the difference
       weight_9 <= WEIGHT_BITS'(({upper, 8'hff} - (WEIGHT_BITS+8)'(step) * (WEIGHT_BITS+8)'(fraction_8)) >> 8);
       center_9 <= center_8;
@@ -215,7 +202,7 @@ module nlm_lane
 
   // weight and weighted pixel
   always_ff @(posedge lane_clk) begin
-    if (valid[9]) begin
+    if (valid[8]) begin
       weight <= weight_9;
       weighted_pixel <= WPIXEL_BITS'(weight_9) * WPIXEL_BITS'(center_9);
     end
