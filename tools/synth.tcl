@@ -15,7 +15,8 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_f
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $::env(CLOCK_GATE)
+# a gate costs about as much as five flip-flops, so small enables keep their multiplexer
+set_clock_gating -cells $::env(CLOCK_GATE) -min_bits $::env(CLOCK_GATE_MIN_BITS)
 
 # modules that layout places by name
 if {$::env(KEEP_MODULES) ne ""} {
