@@ -15,6 +15,7 @@ export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 export SDC_HELPER_DIR := /opt/signoff
 export CLOCK_GATE := sg13g2_slgcp_1
+export CLOCK_GATE_MIN_BITS ?= 8
 export TOP := $(DESIGN)
 export THREADS
 export FLOW_OVERRIDES
@@ -33,7 +34,7 @@ PLACED_DEF := $(BUILD)/$(DESIGN).placed.def
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
 
-.PHONY: all synth floorplan place check early ci clean FORCE
+.PHONY: all synth floorplan place check early function model-check ci clean FORCE
 all: place check
 
 # content sums
@@ -98,9 +99,24 @@ check: $(PLACED_DEF)
 
 # constraints and taps of the placed design, before routing
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: synth place check
+# the bench on the RTL, with mutants
+function:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+# the model against the cases typed from the specification and the generated weight table
+MODEL_CHECK_FILES := -Irtl rtl/nlm_pkg.sv model/nlm_model_pkg.sv rtl/nlm_weight_table.sv tests/nlm_model_check.sv
+model-check:
+	$(SIM_RUN) $(MODEL_CHECK_FILES) --top nlm_model_check +cases=tests/cases
+
+# what CI runs, in order; the last line counts the steps
+CI_STEPS := model-check function synth place check early
+ci:
+	@for step in $(CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
+	done; \
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
