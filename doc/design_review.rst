@@ -135,3 +135,17 @@ Two figures of the plan were also corrected. The derated clock-to-output of
 the SRAM is up to 5.70 ns, and the input hold of the macro at the slow corner
 is 1.08 ns on ``A_DIN`` and 0.85 ns on the address and enables. Sign-off
 timing at the slow corner covers both.
+
+Changes after the review
+------------------------
+
+One change to the plan was made after both readings, to bring the outline
+under 5 mm2 (run r02). The plan gave each lane a registered copy of the
+reference patch and registered its operand select at the lane input. The
+window already registers each lane's candidate patch, its code and the
+reference patch once per issued cycle, so the lanes now read those registers
+directly in their difference stage. The reference patch still leaves a
+register with no logic in front of its fan-out, but the difference stage of
+every lane now sits at the far end of that fan-out. The placed design meets
+this path with 0.415 ns to spare (r02). This change has not yet been given a
+review of its own.

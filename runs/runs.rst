@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.19 ns of setup uncertainty, with ideal
+clocks up to placement. Overflow is the router's global-route estimate of
+overflowing gcell edges. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - r01
+     - RTL before 90952a2, uncommitted
+     - placement
+     - 130,654
+     - +0.079
+     - 0
+     - not read
+     - 36 edges
+     - not routed
+     - 5.216
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - 14500a1
+     - placement
+     - 125,152
+     - +0.065
+     - 0
+     - -0.231 (ideal clocks)
+     - not read
+     - not routed
+     - 4.912
+     - :doc:`r02_area`
+   * - r03
+     - 90952a2
+     - bench on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r03_bench_bringup`
