@@ -20,6 +20,17 @@ overflowing gcell edges. Area is the die.
      - DRC
      - Area (mm2)
      - Record
+   * - r00
+     - 88bbfc8 (lane alone)
+     - synthesis
+     - 7,725
+     - +0.09 (estimate)
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - 0.110 (cells)
+     - :doc:`r00_lane`
    * - r01
      - RTL before 90952a2, uncommitted
      - placement
