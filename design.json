@@ -32,6 +32,7 @@
       "+test=spatial",
       "+test=idle",
       "+test=latency",
+      "+test=pacing",
       "+test=sizes",
       "+test=config",
       "+test=backpressure +seed=1",

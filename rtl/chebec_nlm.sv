@@ -5,7 +5,9 @@ module chebec_nlm
   input  logic rst_n,
   input  logic test_mode,
   input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out,
   input  logic [63:0] s_cur_tdata,
   input  logic s_cur_tvalid,
@@ -34,12 +36,13 @@ module chebec_nlm
   logic [1:0][3:0][PIXEL_BITS-1:0] beat_pixels;
   beat_position_t [1:0] beat_position;
   logic [1:0] beat_accept;
+  logic [1:0] beat_start;
+  logic [1:0][ROW_COUNT_BITS-1:0] start_row;
   logic [1:0][ROW_COUNT_BITS-1:0] next_row;
   logic [1:0][6:0] next_beat;
 
   logic [1:0] write_ready;
   logic [1:0] write_pending;
-  logic read_valid;
   logic [7:0] read_address;
   logic [1:0] read_turn;
   logic [1:0][5:0] read_macros;
@@ -104,6 +107,8 @@ module chebec_nlm
     .beat_pixels(beat_pixels[0]),
     .beat_position(beat_position[0]),
     .beat_accept(beat_accept[0]),
+    .beat_start(beat_start[0]),
+    .start_row(start_row[0]),
     .next_row(next_row[0]),
     .next_beat(next_beat[0])
   );
@@ -130,6 +135,8 @@ module chebec_nlm
     .beat_pixels(beat_pixels[1]),
     .beat_position(beat_position[1]),
     .beat_accept(beat_accept[1]),
+    .beat_start(beat_start[1]),
+    .start_row(start_row[1]),
     .next_row(next_row[1]),
     .next_beat(next_beat[1])
   );
@@ -142,12 +149,13 @@ module chebec_nlm
     .frame_room(table_room),
     .beat_valid(beat_valid),
     .beat_position(beat_position),
+    .beat_start(beat_start),
+    .start_row(start_row),
     .beat_accept(beat_accept),
     .next_row(next_row),
     .next_beat(next_beat),
     .write_ready(write_ready),
     .write_pending(write_pending),
-    .read_valid(read_valid),
     .read_address(read_address),
     .read_turn(read_turn),
     .read_macros(read_macros),

@@ -19,6 +19,9 @@ module nlm_line_buffer
 );
 
   logic write_clk;
+  logic code_clk;
+  logic code_load;
+  logic codes_ready;
   logic read_clk;
   logic [3:0][PIXEL_BITS-1:0] held_pixels;
   logic [3:0][CODE_BITS-1:0] held_codes;
@@ -40,21 +43,14 @@ module nlm_line_buffer
   logic [5:0][47:0] captured;
 
   // write stage, one beat as two words
+  // The pixels are registered before the reciprocal table, so the table starts from a flip-flop and not from the
+  // input fifo.
   nlm_clock_gate u_write_gate (
     .clk(clk),
     .enable(write_load),
     .scan_en(scan_en),
     .gated_clk(write_clk)
   );
-
-  for (genvar k = 0; k < 4; k++) begin : g_recip
-    nlm_recip u_recip (
-      .clk(write_clk),
-      .enable(write_load),
-      .pixel(write_pixels[k]),
-      .code(held_codes[k])
-    );
-  end
 
   always_ff @(posedge write_clk) begin
     if (write_load) begin
@@ -64,17 +60,39 @@ module nlm_line_buffer
     end
   end
 
+  assign code_load = write_pending & ~codes_ready;
+
+  nlm_clock_gate u_code_gate (
+    .clk(clk),
+    .enable(code_load),
+    .scan_en(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_recip
+    nlm_recip u_recip (
+      .clk(code_clk),
+      .enable(code_load),
+      .pixel(held_pixels[k]),
+      .code(held_codes[k])
+    );
+  end
+
   // reads win the shared address bus, so a write waits for a free cycle
-  assign write_now = write_pending & ~read_active;
-  assign write_ready = ~write_pending | (second_word & ~read_active);
+  assign write_now = write_pending & codes_ready & ~read_active;
+  assign write_ready = ~write_pending | (second_word & write_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      codes_ready <= 1'b0;
       second_word <= 1'b0;
     end else if (write_load) begin
       write_pending <= 1'b1;
+      codes_ready <= 1'b0;
       second_word <= 1'b0;
+    end else if (code_load) begin
+      codes_ready <= 1'b1;
     end else if (write_now) begin
       write_pending <= ~second_word;
       second_word <= 1'b1;
@@ -115,7 +133,7 @@ module nlm_line_buffer
                                   : {held_codes[1], held_pixels[1], held_codes[0], held_pixels[0]};
 
   for (genvar m = 0; m < 6; m++) begin : g_macro
-    assign macro_enable[m] = read_active ? active_macros[m] : (write_pending && held_macro == 3'(m));
+    assign macro_enable[m] = read_active ? active_macros[m] : (write_now && held_macro == 3'(m));
 
     nlm_line_sram u_sram (
       .clk(clk),

@@ -8,12 +8,13 @@ module nlm_sequencer
   output logic frame_room,
   input  logic [1:0] beat_valid,
   input  beat_position_t [1:0] beat_position,
+  input  logic [1:0] beat_start,
+  input  logic [1:0][ROW_COUNT_BITS-1:0] start_row,
   output logic [1:0] beat_accept,
   input  logic [1:0][ROW_COUNT_BITS-1:0] next_row,
   input  logic [1:0][6:0] next_beat,
   input  logic [1:0] write_ready,
   input  logic [1:0] write_pending,
-  output logic read_valid,
   output logic [7:0] read_address,
   output logic [1:0] read_turn,
   output logic [1:0][5:0] read_macros,
@@ -39,7 +40,6 @@ module nlm_sequencer
     logic late;
     logic [2:0] cycle;
     logic [6:0][3:0] late_column;
-    logic temporal;
     logic [SCALE_BITS-1:0] scale;
     issue_tag_t tag;
   } issue_t;
@@ -52,20 +52,35 @@ module nlm_sequencer
     return difference > 0 || (difference == 0 && next_b > beat);
   endfunction
 
-  function automatic advance_t advance_kind(input logic [9:0] column, input logic [9:0] width);
-    logic [10:0] edge_column;
-    edge_column = 11'(column) + 11'd3;
-    if (column == 10'd0) begin
+  // advance into a pixel from the columns left to the right of it
+  function automatic advance_t advance_kind(input logic row_start, input logic [9:0] left);
+    if (row_start) begin
       return ADVANCE_ROW;
-    end else if (edge_column < 11'(width)) begin
+    end else if (left > 10'd2) begin
       return ADVANCE_SHIFT;
-    end else if (edge_column == 11'(width)) begin
+    end else if (left == 10'd2) begin
       return ADVANCE_MIRROR_5;
-    end else if (edge_column == 11'(width) + 11'd1) begin
+    end else if (left == 10'd1) begin
       return ADVANCE_MIRROR_3;
     end else begin
       return ADVANCE_MIRROR_1;
     end
+  endfunction
+
+  function automatic advance_t advance_after(input logic row_start, input logic [9:0] left);
+    if (row_start || left > 10'd3) begin
+      return ADVANCE_SHIFT;
+    end else if (left == 10'd3) begin
+      return ADVANCE_MIRROR_5;
+    end else if (left == 10'd2) begin
+      return ADVANCE_MIRROR_3;
+    end else begin
+      return ADVANCE_MIRROR_1;
+    end
+  endfunction
+
+  function automatic logic frame_exists(input logic [2:0] tag, input logic [2:0] opened, input logic [2:0] retired);
+    return 3'(tag - retired) < 3'(opened - retired);
   endfunction
 
   // frame table
@@ -75,6 +90,7 @@ module nlm_sequencer
 
   // column generator
   logic [2:0] gen_tag;
+  logic gen_prepared;
   logic gen_active;
   logic [9:0] gen_y;
   logic [7:0] gen_word;
@@ -87,12 +103,16 @@ module nlm_sequencer
   logic gen_late;
   logic gen_temporal;
   logic gen_last_pass;
+  logic [1:0] gen_top_rows;
+  logic [1:0] gen_bottom_rows;
   logic [6:0][5:0] gen_row_macro;
   logic [5:0] gen_macros_needed;
   frame_entry_t gen_entry;
-  logic gen_setup;
+  frame_entry_t gen_frame;
+  logic gen_fresh;
+  logic gen_frame_end;
+  logic gen_prepare;
   logic [9:0] setup_below;
-  logic setup_late;
   logic [6:0][5:0] setup_row_macro;
   logic [5:0] turn_macros;
   logic [1:0][ROW_COUNT_BITS-1:0] write_row;
@@ -111,58 +131,69 @@ module nlm_sequencer
 
   // early stream
   logic [2:0] early_tag;
-  logic [9:0] early_y;
-  logic [9:0] early_column;
+  logic early_top;
+  logic [9:0] early_below;
+  logic early_start;
+  logic [9:0] early_left;
   logic [2:0] early_cycle;
   logic early_ready;
   logic [2:0] early_slot;
   frame_entry_t early_entry;
-  frame_entry_t early_next_entry;
-  logic [9:0] early_below;
+  frame_config_t early_size;
   logic early_drain;
-  logic early_first;
-  logic early_final;
+  logic early_last_row;
   logic early_row_end;
   logic early_frame_end;
-  logic [9:0] early_next_column;
-  logic [9:0] early_next_y;
+  logic early_first;
+  logic early_final;
+  logic early_final_next;
   logic early_can;
   logic issue_early;
   logic early_done;
   logic advance_wanted;
-  logic [9:0] target_column;
-  frame_entry_t target_entry;
   advance_t target_kind;
+  logic target_temporal;
   logic [2:0] target_pops;
   logic advance;
 
   // late stream
-  logic [9:0] late_y;
-  logic [9:0] late_column;
+  logic late_top;
+  logic [9:0] late_below;
+  logic late_start;
+  logic [9:0] late_left;
+  logic [1:0] late_phase;
+  logic [2:0] late_near;
   logic late_step;
-  logic [ROW_COUNT_BITS-1:0] late_pass;
+  logic [ROW_COUNT_BITS-1:0] late_need_row;
+  logic [ROW_COUNT_BITS-1:0] late_need_row_after;
+  logic [6:0] late_need_beat;
   logic [COLUMN_COUNT_BITS-1:0] late_base;
+  logic [COLUMN_COUNT_BITS-1:0] late_release;
   logic [6:0][3:0] late_index;
   logic [2:0] late_slot;
   frame_entry_t late_entry;
-  logic [9:0] late_below;
+  frame_config_t late_size;
   logic late_has;
-  logic late_final;
+  logic late_last_row;
   logic late_row_end;
   logic late_frame_end;
-  logic [9:0] late_edge;
-  logic [6:0] late_need_beat;
-  logic [ROW_COUNT_BITS-1:0] late_need_row;
+  logic late_final;
   logic incoming_ready;
+  logic [6:0] late_following_beat;
+  logic late_beat_step;
+  logic [1:0] arrived_current;
+  logic [1:0] arrived_following;
+  logic [1:0] arrived;
+  logic late_moved;
   logic issue_late;
   logic late_done;
-  logic [COLUMN_COUNT_BITS-1:0] late_release;
   logic [COLUMN_COUNT_BITS-1:0] late_next_base;
-  logic [9:0] late_next_column;
+  logic [9:0] late_next_left;
   advance_t late_kind;
 
   logic [3:0] ahead;
   logic [5:0] credits;
+  logic [1:0] grant;
   issue_t issue;
   logic issue_any;
   logic first_valid;
@@ -172,14 +203,11 @@ module nlm_sequencer
   issue_t first_issue;
   logic second_valid;
   logic second_temporal;
-  issue_t second_issue;
+  logic [SCALE_BITS-1:0] second_scale;
+  issue_tag_t second_tag;
 
   // frame table, filled when the current port accepts a start of frame
   assign frame_room = 3'(open_count - retire_count) < 3'd4;
-
-  function automatic logic frame_exists(input logic [2:0] tag, input logic [2:0] opened, input logic [2:0] retired);
-    return 3'(tag - retired) < 3'(opened - retired);
-  endfunction
 
   always_ff @(posedge clk) begin
     if (frame_open) begin
@@ -195,29 +223,40 @@ module nlm_sequencer
     end
   end
 
-  // column generator pass setup
+  // column generator, pass set up over two cycles
   assign gen_entry = table_entry[gen_tag[1:0]];
-  assign gen_setup = !gen_active && frame_exists(gen_tag, open_count, retire_count);
-  assign setup_below = gen_entry.settings.height - 10'd1 - gen_y;
-  assign setup_late = setup_below >= 10'd3;
+  assign gen_frame_end = word_end && gen_word == gen_last_word && gen_last_pass;
+  assign gen_prepare = !gen_prepared && !gen_active && gen_fresh;
+  assign setup_below = gen_frame.settings.height - 10'd1 - gen_y;
+
+  // the entry is read through a register, valid from the second cycle after the frame is known
+  always_ff @(posedge clk) begin
+    gen_frame <= gen_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_fresh <= 1'b0;
+    end else begin
+      gen_fresh <= frame_exists(gen_tag, open_count, retire_count) && !gen_frame_end;
+    end
+  end
 
   always_comb begin
     logic signed [3:0] offset;
     logic signed [3:0] delta;
     logic signed [4:0] macro_sum;
     logic [2:0] macro_index;
-    logic [2:0] start_macro;
-    start_macro = gen_y == 10'd0 ? gen_entry.base_macro : gen_macro;
     for (int i = 0; i < 7; i++) begin
       offset = 4'(i - 3);
-      if (offset < 0 && gen_y < 10'(-offset)) begin
-        delta = 4'(-2 * int'(gen_y[1:0])) - offset;
-      end else if (offset > 0 && setup_below < 10'(offset)) begin
-        delta = 4'(2 * int'(setup_below[1:0])) - offset;
+      if (offset < 0 && 3'(gen_top_rows) < 3'(-offset)) begin
+        delta = -4'(2 * int'(gen_top_rows)) - offset;
+      end else if (offset > 0 && 3'(gen_bottom_rows) < 3'(offset)) begin
+        delta = 4'(2 * int'(gen_bottom_rows)) - offset;
       end else begin
         delta = offset;
       end
-      macro_sum = 5'(start_macro) + 5'(delta);
+      macro_sum = 5'(gen_macro) + 5'(delta);
       if (macro_sum < 0) begin
         macro_index = 3'(macro_sum + 5'sd6);
       end else if (macro_sum > 5'sd5) begin
@@ -225,7 +264,7 @@ module nlm_sequencer
       end else begin
         macro_index = 3'(macro_sum);
       end
-      setup_row_macro[i] = (setup_late && delta == 4'sd3) ? 6'd0 : 6'(1) << macro_index;
+      setup_row_macro[i] = (gen_late && delta == 4'sd3) ? 6'd0 : 6'(1) << macro_index;
     end
   end
 
@@ -250,7 +289,6 @@ module nlm_sequencer
     endcase
   end
 
-  assign read_valid = operate;
   assign read_address = gen_word;
   assign read_turn = gen_turn;
   assign read_macros[0] = operate ? gen_macros_needed & turn_macros : 6'd0;
@@ -263,7 +301,7 @@ module nlm_sequencer
     operation.temporal = gen_temporal;
     operation.late_slot = gen_late_column[3:1];
     for (int i = 0; i < 7; i++) begin
-      operation.from_a[i] = gen_row_macro[i][gen_turn];
+      operation.from_a[i] = gen_row_macro[i][3'(gen_turn)];
       operation.from_b[i] = gen_turn[1] ? 1'b0 : gen_row_macro[i][4 + int'(gen_turn[0])];
     end
   end
@@ -271,6 +309,7 @@ module nlm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_tag <= 3'd0;
+      gen_prepared <= 1'b0;
       gen_active <= 1'b0;
       gen_y <= 10'd0;
       gen_word <= 8'd0;
@@ -283,24 +322,31 @@ module nlm_sequencer
       gen_late <= 1'b0;
       gen_temporal <= 1'b0;
       gen_last_pass <= 1'b0;
+      gen_top_rows <= 2'd0;
+      gen_bottom_rows <= 2'd0;
       gen_row_macro <= '0;
       gen_macros_needed <= 6'd0;
     end else begin
-      if (gen_setup) begin
-        gen_active <= 1'b1;
-        gen_last_word <= gen_entry.settings.width[8:1] - 8'd1;
-        gen_needed_row <= (gen_y == 10'd0 ? gen_entry.base_row : gen_pass)
-                          + (setup_below >= 10'd2 ? ROW_COUNT_BITS'(2) : ROW_COUNT_BITS'(setup_below[0]));
-        gen_late <= setup_late;
-        gen_temporal <= gen_entry.settings.temporal;
+      if (gen_prepare) begin
+        gen_prepared <= 1'b1;
+        gen_last_word <= gen_frame.settings.width[8:1] - 8'd1;
+        gen_late <= setup_below >= 10'd3;
+        gen_temporal <= gen_frame.settings.temporal;
         gen_last_pass <= setup_below == 10'd0;
+        gen_top_rows <= gen_y >= 10'd3 ? 2'd3 : gen_y[1:0];
+        gen_bottom_rows <= setup_below >= 10'd3 ? 2'd3 : setup_below[1:0];
+        if (gen_y == 10'd0) begin
+          gen_pass <= gen_frame.base_row;
+          gen_macro <= gen_frame.base_macro;
+        end
+      end
+      if (gen_prepared) begin
+        gen_prepared <= 1'b0;
+        gen_active <= 1'b1;
+        gen_needed_row <= gen_pass + (gen_bottom_rows[1] ? ROW_COUNT_BITS'(2) : ROW_COUNT_BITS'(gen_bottom_rows[0]));
         gen_row_macro <= setup_row_macro;
         gen_macros_needed <= setup_row_macro[0] | setup_row_macro[1] | setup_row_macro[2] | setup_row_macro[3]
                              | setup_row_macro[4] | setup_row_macro[5] | setup_row_macro[6];
-        if (gen_y == 10'd0) begin
-          gen_pass <= gen_entry.base_row;
-          gen_macro <= gen_entry.base_macro;
-        end
       end
       if (operate) begin
         gen_turn <= gen_turn + 2'd1;
@@ -348,16 +394,13 @@ module nlm_sequencer
   end
 
   // early stream
+  // Row and column come as the rows below and the columns left of the pixel. The first row and the first column
+  // of a frame need no size, so the counts are loaded when the stream leaves them and the frame is known.
   assign early_entry = table_entry[early_tag[1:0]];
-  assign early_next_entry = early_frame_end ? table_entry[2'(early_tag[1:0] + 2'd1)] : early_entry;
-  assign early_below = early_entry.settings.height - 10'd1 - early_y;
-  assign early_drain = early_below < 10'd3;
-  assign early_first = early_cycle == (early_y == 10'd0 ? 3'd1 : 3'd0);
-  assign early_final = early_cycle == (early_drain ? 3'd4 : 3'd3);
-  assign early_row_end = early_column == early_entry.settings.width - 10'd1;
-  assign early_frame_end = early_row_end && early_below == 10'd0;
-  assign early_next_column = early_row_end ? 10'd0 : early_column + 10'd1;
-  assign early_next_y = early_row_end ? (early_frame_end ? 10'd0 : early_y + 10'd1) : early_y;
+  assign early_drain = !early_top && early_below < 10'd3;
+  assign early_last_row = !early_top && early_below == 10'd0;
+  assign early_row_end = !early_start && early_left == 10'd0;
+  assign early_frame_end = early_row_end && early_last_row;
 
   // a pixel is started only with an output credit and a free partial sum, and the last
   // cycle of a pixel without late cycles waits for every pixel before it
@@ -367,11 +410,25 @@ module nlm_sequencer
   assign issue_early = early_can && !issue_late;
   assign early_done = issue_early && early_final;
 
+  // the cycle after this one ends the early cycles of the pixel
+  assign early_final_next = early_cycle == (early_drain ? 3'd3 : 3'd2);
+
   // early window advance, together with the last early cycle where the lookahead allows
   assign advance_wanted = !early_ready || early_done;
-  assign target_column = early_done ? early_next_column : early_column;
-  assign target_entry = early_done ? early_next_entry : early_entry;
-  assign target_kind = advance_kind(target_column, target_entry.settings.width);
+
+  always_comb begin
+    if (!early_done) begin
+      target_kind = advance_kind(early_start, early_left);
+      target_temporal = early_entry.settings.temporal;
+    end else if (early_row_end) begin
+      target_kind = ADVANCE_ROW;
+      target_temporal = early_frame_end ? table_entry[2'(early_tag[1:0] + 2'd1)].settings.temporal
+                                        : early_entry.settings.temporal;
+    end else begin
+      target_kind = advance_after(early_start, early_left);
+      target_temporal = early_entry.settings.temporal;
+    end
+  end
 
   always_comb begin
     case (target_kind)
@@ -386,24 +443,39 @@ module nlm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_tag <= 3'd0;
-      early_y <= 10'd0;
-      early_column <= 10'd0;
+      early_top <= 1'b1;
+      early_below <= 10'd0;
+      early_start <= 1'b1;
+      early_left <= 10'd0;
       early_cycle <= 3'd1;
+      early_first <= 1'b1;
+      early_final <= 1'b0;
       early_ready <= 1'b0;
       early_slot <= 3'd0;
     end else begin
       if (early_done) begin
-        early_column <= early_next_column;
-        early_y <= early_next_y;
-        early_cycle <= early_next_y == 10'd0 ? 3'd1 : 3'd0;
+        early_first <= 1'b1;
+        early_final <= 1'b0;
         early_slot <= early_slot + 3'd1;
         early_ready <= advance;
-        if (early_frame_end) begin
-          early_tag <= early_tag + 3'd1;
+        if (early_row_end) begin
+          early_start <= 1'b1;
+          early_top <= early_last_row;
+          early_cycle <= early_last_row ? 3'd1 : 3'd0;
+          early_below <= early_top ? early_size.height - 10'd2 : early_below - 10'd1;
+          if (early_last_row) begin
+            early_tag <= early_tag + 3'd1;
+          end
+        end else begin
+          early_start <= 1'b0;
+          early_cycle <= early_top ? 3'd1 : 3'd0;
+          early_left <= early_start ? early_size.width - 10'd2 : early_left - 10'd1;
         end
       end else begin
         if (issue_early) begin
           early_cycle <= early_cycle + 3'd1;
+          early_first <= 1'b0;
+          early_final <= early_final_next;
         end
         if (advance) begin
           early_ready <= 1'b1;
@@ -424,34 +496,75 @@ module nlm_sequencer
     end
   end
 
-  // late stream
+  // Sizes are read through a register. They are needed only when a stream leaves the first row or column of a
+  // frame, at least two cycles after it entered the frame.
+  always_ff @(posedge clk) begin
+    early_size <= early_entry.settings;
+    late_size <= late_entry.settings;
+  end
+
+  // late stream, positions kept as for the early stream
   assign late_entry = table_entry[retire_count[1:0]];
-  assign late_below = late_entry.settings.height - 10'd1 - late_y;
-  assign late_has = late_below >= 10'd3;
-  assign late_final = late_y != 10'd0 || late_step;
-  assign late_row_end = late_column == late_entry.settings.width - 10'd1;
-  assign late_frame_end = late_row_end && late_below == 10'd0;
-  assign late_edge = late_column + 10'd3 > late_entry.settings.width - 10'd1 ? late_entry.settings.width - 10'd1
-                                                                            : late_column + 10'd3;
-  assign late_need_beat = late_edge[8:2];
-  assign late_need_row = late_pass + ROW_COUNT_BITS'(3);
-  assign incoming_ready = reached(next_row[0], next_beat[0], late_need_row, late_need_beat)
-                          && (!late_entry.settings.temporal || reached(next_row[1], next_beat[1], late_need_row, late_need_beat));
+  assign late_has = late_top || late_below >= 10'd3;
+  assign late_last_row = !late_top && late_below == 10'd0;
+  assign late_row_end = !late_start && late_left == 10'd0;
+  assign late_frame_end = late_row_end && late_last_row;
+  assign late_final = !late_top || late_step;
+  // Incoming readiness is registered, for the current pixel and for the one after it, so the issue decision
+  // starts from flip-flops. A beat is seen one cycle after it is accepted.
+  assign late_beat_step = late_phase == 2'd0 && (late_start || late_left >= 10'd4);
+  assign late_following_beat = late_row_end ? 7'd0 : late_need_beat + 7'(late_beat_step);
+
+  for (genvar p = 0; p < 2; p++) begin : g_incoming
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        arrived_current[p] <= 1'b0;
+        arrived_following[p] <= 1'b0;
+      end else begin
+        arrived_current[p] <= reached(next_row[p], next_beat[p], late_need_row, late_need_beat);
+        if (late_row_end) begin
+          arrived_following[p] <= reached(next_row[p], next_beat[p], late_need_row_after, 7'd0);
+        end else if (late_beat_step) begin
+          arrived_following[p] <= reached(next_row[p], next_beat[p], late_need_row, late_need_beat + 7'd1);
+        end else begin
+          arrived_following[p] <= reached(next_row[p], next_beat[p], late_need_row, late_need_beat);
+        end
+      end
+    end
+
+    assign arrived[p] = late_moved ? arrived_following[p] : arrived_current[p];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_moved <= 1'b0;
+    end else begin
+      late_moved <= late_done;
+    end
+  end
+
+  assign incoming_ready = arrived[0] && (!late_entry.settings.temporal || arrived[1]);
   assign issue_late = late_has && ahead != 4'd0 && incoming_ready;
   assign late_done = issue_late ? late_final : (!late_has && ahead != 4'd0);
-  assign late_release = late_base + ((late_has && late_column > 10'd3) ? 5'(late_column - 10'd3) : 5'd0);
-  assign late_next_base = (late_row_end && late_has) ? late_base + late_entry.settings.width[4:0] : late_base;
-  assign late_next_column = late_row_end ? 10'd0 : late_column + 10'd1;
-  assign late_kind = advance_kind(late_next_column, late_entry.settings.width);
+  assign late_next_base = (late_row_end && late_has) ? late_base + late_size.width[4:0] : late_base;
+  assign late_next_left = late_start ? late_size.width - 10'd2 : late_left - 10'd1;
+  assign late_kind = late_row_end ? ADVANCE_ROW : advance_after(late_start, late_left);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_count <= 3'd0;
-      late_y <= 10'd0;
-      late_column <= 10'd0;
+      late_top <= 1'b1;
+      late_below <= 10'd0;
+      late_start <= 1'b1;
+      late_left <= 10'd0;
+      late_phase <= 2'd0;
+      late_near <= 3'd0;
       late_step <= 1'b0;
-      late_pass <= '0;
+      late_need_row <= ROW_COUNT_BITS'(3);
+      late_need_row_after <= ROW_COUNT_BITS'(4);
+      late_need_beat <= 7'd0;
       late_base <= '0;
+      late_release <= '0;
       late_slot <= 3'd0;
       for (int j = 0; j < 7; j++) begin
         late_index[j] <= 4'(j > 3 ? j - 3 : 3 - j);
@@ -460,12 +573,27 @@ module nlm_sequencer
       late_step <= 1'b0;
       late_slot <= late_slot + 3'd1;
       late_base <= late_next_base;
-      late_column <= late_next_column;
       if (late_row_end) begin
-        late_pass <= late_pass + 1'b1;
-        late_y <= late_frame_end ? 10'd0 : late_y + 10'd1;
-        if (late_frame_end) begin
+        late_start <= 1'b1;
+        late_top <= late_last_row;
+        late_below <= late_top ? late_size.height - 10'd2 : late_below - 10'd1;
+        late_phase <= 2'd0;
+        late_near <= 3'd0;
+        late_need_row <= late_need_row_after;
+        late_need_row_after <= late_need_row_after + 1'b1;
+        late_need_beat <= late_following_beat;
+        late_release <= late_next_base;
+        if (late_last_row) begin
           retire_count <= retire_count + 3'd1;
+        end
+      end else begin
+        late_start <= 1'b0;
+        late_left <= late_next_left;
+        late_phase <= late_phase + 2'd1;
+        late_near <= late_near == 3'd4 ? 3'd4 : late_near + 3'd1;
+        late_need_beat <= late_following_beat;
+        if (late_has && late_near >= 3'd3) begin
+          late_release <= late_release + 5'd1;
         end
       end
       for (int j = 0; j < 6; j++) begin
@@ -474,7 +602,7 @@ module nlm_sequencer
       end
       case (late_kind)
         ADVANCE_ROW: late_index[6] <= late_next_base[3:0] + 4'd3;
-        ADVANCE_SHIFT: late_index[6] <= late_base[3:0] + late_next_column[3:0] + 4'd3;
+        ADVANCE_SHIFT: late_index[6] <= late_index[6] + 4'd1;
         ADVANCE_MIRROR_5: late_index[6] <= late_index[5];
         ADVANCE_MIRROR_3: late_index[6] <= late_index[3];
         default: late_index[6] <= late_index[1];
@@ -496,23 +624,33 @@ module nlm_sequencer
   end
 
   // input beats, written behind the last read of the row they replace
+  // The grant is registered. It holds for the same head beat in the next cycle, because the column generator and
+  // the late stream only move on.
   for (genvar p = 0; p < 2; p++) begin : g_accept
     logic signed [ROW_COUNT_BITS-1:0] behind;
+    logic signed [ROW_COUNT_BITS-1:0] start_behind;
     logic write_allowed;
     logic room;
 
-    assign behind = gen_pass - (beat_position[p].row - ROW_COUNT_BITS'(3));
-    assign write_allowed = behind > 0 || (behind == 0 && gen_word > {beat_position[p].beat, 1'b1});
+    // a start beat is checked from its frame entry, and every other beat from the port's counters
+    assign behind = gen_pass - (next_row[p] - ROW_COUNT_BITS'(3));
+    assign start_behind = gen_pass - (start_row[p] - ROW_COUNT_BITS'(3));
+    assign write_allowed = beat_start[p] ? (start_behind > 0 || (start_behind == 0 && gen_word > 8'd1))
+                                         : (behind > 0 || (behind == 0 && gen_word > {next_beat[p], 1'b1}));
     assign room = !beat_position[p].incoming || 5'(beat_position[p].column + 5'd4 - late_release) <= 5'd16;
-    assign beat_accept[p] = beat_valid[p] && write_ready[p] && write_allowed && room;
+    assign beat_accept[p] = grant[p] && beat_valid[p] && write_ready[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        grant[p] <= 1'b0;
         write_row[p] <= '0;
         write_beat[p] <= 7'd0;
-      end else if (beat_accept[p]) begin
-        write_row[p] <= beat_position[p].row;
-        write_beat[p] <= beat_position[p].beat;
+      end else begin
+        grant[p] <= beat_valid[p] && !beat_accept[p] && write_allowed && room;
+        if (beat_accept[p]) begin
+          write_row[p] <= beat_position[p].row;
+          write_beat[p] <= beat_position[p].beat;
+        end
       end
     end
   end
@@ -525,16 +663,14 @@ module nlm_sequencer
     issue.cycle = early_cycle;
     issue.late_column = late_index;
     if (issue_late) begin
-      issue.temporal = late_entry.settings.temporal;
       issue.scale = late_entry.settings.scale;
       issue.tag = '{slot: late_slot, first: 1'b0, last: late_final, temporal: late_entry.settings.temporal,
-                    frame_start: late_y == 10'd0 && late_column == 10'd0, row_end: late_row_end};
+                    frame_start: late_top && late_start, row_end: late_row_end};
     end else begin
-      issue.temporal = early_entry.settings.temporal;
       issue.scale = early_entry.settings.scale;
       issue.tag = '{slot: early_slot, first: early_first, last: early_drain && early_final,
-                    temporal: early_entry.settings.temporal,
-                    frame_start: early_y == 10'd0 && early_column == 10'd0, row_end: early_row_end};
+                    temporal: early_entry.settings.temporal, frame_start: early_top && early_start,
+                    row_end: early_row_end};
     end
   end
 
@@ -548,9 +684,9 @@ module nlm_sequencer
       second_temporal <= 1'b0;
     end else begin
       first_valid <= issue_any;
-      first_temporal <= issue_any && issue.temporal;
+      first_temporal <= issue_any && issue.tag.temporal;
       first_advance <= advance ? target_kind : ADVANCE_NONE;
-      first_advance_temporal <= (advance && target_entry.settings.temporal) ? target_kind : ADVANCE_NONE;
+      first_advance_temporal <= (advance && target_temporal) ? target_kind : ADVANCE_NONE;
       second_valid <= first_valid;
       second_temporal <= first_temporal;
     end
@@ -561,7 +697,8 @@ module nlm_sequencer
       first_issue <= issue;
     end
     if (first_valid) begin
-      second_issue <= first_issue;
+      second_scale <= first_issue.scale;
+      second_tag <= first_issue.tag;
     end
   end
 
@@ -573,7 +710,7 @@ module nlm_sequencer
   end
 
   assign issue_valid = {second_temporal, second_valid};
-  assign issue_scale = second_issue.scale;
-  assign issue_tag = second_issue.tag;
+  assign issue_scale = second_scale;
+  assign issue_tag = second_tag;
 
 endmodule

@@ -7,6 +7,8 @@ module nlm_stream_in
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  // framing comes from the configured size alone, so tlast and the container padding are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] s_tdata,
   input  logic s_tvalid,
   output logic s_tready,
@@ -17,11 +19,14 @@ module nlm_stream_in
   output frame_entry_t frame_opened,
   input  logic queue_push,
   input  frame_entry_t queue_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic queue_room,
   output logic beat_valid,
   output logic [3:0][PIXEL_BITS-1:0] beat_pixels,
   output beat_position_t beat_position,
   input  logic beat_accept,
+  output logic beat_start,
+  output logic [ROW_COUNT_BITS-1:0] start_row,
   output logic [ROW_COUNT_BITS-1:0] next_row,
   output logic [6:0] next_beat
 );
@@ -31,11 +36,11 @@ module nlm_stream_in
   typedef struct packed {
     logic [3:0][PIXEL_BITS-1:0] pixels;
     logic start;
-    logic [1:0] entry;
   } beat_t;
 
   logic data_clk;
   logic data_enable;
+  logic refresh_entry;
 
   logic ready_q;
   logic ready_d;
@@ -58,8 +63,9 @@ module nlm_stream_in
   logic start_available;
   logic [9:0] open_width;
   logic [9:0] open_height;
-  logic [1:0] open_entry;
 
+  logic at_last;
+  logic at_last_next;
   logic framing_next;
   logic [6:0] pin_beat_next;
   logic [9:0] pin_row_next;
@@ -74,6 +80,8 @@ module nlm_stream_in
   logic fifo_ok;
   logic frame_ok;
   beat_t head;
+  logic head_start;
+  logic [1:0] fifo_read_next;
 
   logic [6:0] core_beat;
   logic [9:0] core_row;
@@ -82,13 +90,13 @@ module nlm_stream_in
   logic [ROW_COUNT_BITS-1:0] core_global;
   logic [2:0] core_macro;
   logic [COLUMN_COUNT_BITS-1:0] core_column;
-  logic [6:0] size_last_beat;
-  logic [9:0] size_last_row;
-  logic [9:0] position_row;
+  logic [6:0] start_last_beat;
+  logic [9:0] start_last_row;
+  logic core_row_done;
   logic core_frame_done;
 
   // pin registers, loaded while tready is high
-  assign data_enable = ready_q | frame_beat | queue_push;
+  assign data_enable = ready_q | frame_beat | queue_push | refresh_entry;
 
   nlm_clock_gate u_data_gate (
     .clk(clk),
@@ -138,7 +146,7 @@ module nlm_stream_in
       framing_next = 1'b1;
       pin_beat_next = 7'd1;
       pin_row_next = 10'd0;
-      pin_last_beat_next = open_width[9:2] - 7'd1;
+      pin_last_beat_next = 7'(open_width[9:2] - 8'd1);
       pin_last_row_next = open_height - 10'd1;
     end else if (row_done) begin
       pin_beat_next = 7'd0;
@@ -146,6 +154,18 @@ module nlm_stream_in
       framing_next = !closing;
     end else if (frame_beat) begin
       pin_beat_next = pin_beat + 7'd1;
+    end
+  end
+
+  // the next beat at the pin is the last of the frame
+  assign at_last_next = frame_beat && !opening ? (!row_done && pin_beat + 7'd1 == pin_last_beat && pin_row == pin_last_row)
+                                               : at_last && !opening;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_last <= 1'b0;
+    end else begin
+      at_last <= at_last_next;
     end
   end
 
@@ -168,12 +188,25 @@ module nlm_stream_in
   // fifo of frame beats
   assign fifo_count_next = fifo_count + 3'(frame_beat) - 3'(beat_accept);
   assign head = fifo[fifo_read];
+
+  // start flag of the head beat from a register, as it selects the position that the sequencer checks
+  assign fifo_read_next = fifo_read + 2'(beat_accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_start <= 1'b0;
+    end else if (frame_beat && fifo_write == fifo_read_next) begin
+      head_start <= opening;
+    end else begin
+      head_start <= fifo[fifo_read_next].start;
+    end
+  end
   assign beat_valid = fifo_count != 3'd0;
   assign beat_pixels = head.pixels;
 
   always_ff @(posedge data_clk) begin
     if (frame_beat) begin
-      fifo[fifo_write] <= '{pixels: pin_pixels, start: opening, entry: open_entry};
+      fifo[fifo_write] <= '{pixels: pin_pixels, start: opening};
     end
   end
 
@@ -195,8 +228,7 @@ module nlm_stream_in
 
   // tready from a register, counting the beat that may already be on its way
   assign fifo_ok = fifo_count_next + 3'(ready_q) < 3'(DEPTH);
-  assign frame_ok = framing_next ? (!ready_q || pin_row_next != pin_last_row_next || pin_beat_next != pin_last_beat_next)
-                                 : (start_available && !closing);
+  assign frame_ok = framing_next ? (!ready_q || !at_last_next) : (start_available && !closing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,8 +239,10 @@ module nlm_stream_in
   end
 
   // core side position of the head beat
-  assign position_row = head.start ? 10'd0 : core_row;
-  assign core_frame_done = beat_accept && beat_position.beat == size_last_beat && position_row == size_last_row;
+  // A start beat never ends a row, because a row has at least two beats.
+  assign core_row_done = !head_start && core_beat == core_last_beat;
+  assign core_frame_done = beat_accept && core_row_done && core_row == core_last_row;
+  assign beat_start = head_start;
   assign next_row = core_global;
   assign next_beat = core_beat;
 
@@ -217,7 +251,7 @@ module nlm_stream_in
     logic [ROW_COUNT_BITS-1:0] pin_global;
     logic [2:0] pin_macro;
     logic [COLUMN_COUNT_BITS-1:0] pin_column;
-    logic [COLUMN_COUNT_BITS-1:0] pin_width;
+    logic pin_incoming;
     frame_config_t parsed;
     logic legal;
 
@@ -237,38 +271,41 @@ module nlm_stream_in
       end
     end
 
-    // global row, macro and late column of the next row at the pin
+    // global row, macro and late column at the pin
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pin_global <= '0;
         pin_macro <= 3'd0;
         pin_column <= '0;
-        pin_width <= '0;
+        pin_incoming <= 1'b0;
       end else begin
+        if (frame_beat && pin_incoming) begin
+          pin_column <= pin_column + 5'd4;
+        end
         if (opening) begin
-          pin_width <= shadow.width[COLUMN_COUNT_BITS-1:0];
+          pin_incoming <= 1'b0;
+        end else if (row_done) begin
+          pin_incoming <= pin_row >= 10'd2 && !closing;
         end
         if (row_done) begin
           pin_global <= pin_global + 1'b1;
           pin_macro <= pin_macro == 3'd5 ? 3'd0 : pin_macro + 3'd1;
-          if (pin_row >= 10'd3) begin
-            pin_column <= pin_column + pin_width;
-          end
         end
       end
     end
 
     assign open_width = shadow.width;
     assign open_height = shadow.height;
-    assign open_entry = 2'd0;
     assign start_available = frame_room;
+    assign refresh_entry = 1'b0;
+    assign start_row = core_global;
     assign frame_open = opening;
     assign frame_opened = '{settings: shadow, base_row: pin_global, base_macro: pin_macro, base_column: pin_column};
     assign queue_room = 1'b1;
 
     // the pin side cannot be two frames ahead, because a frame is longer than the fifo
-    assign size_last_beat = head.start ? pin_last_beat : core_last_beat;
-    assign size_last_row = head.start ? pin_last_row : core_last_row;
+    assign start_last_beat = pin_last_beat;
+    assign start_last_row = pin_last_row;
     assign beat_position = '{row: core_global, macro: core_macro, beat: core_beat, incoming: core_row >= 10'd3,
                              column: core_column};
 
@@ -282,14 +319,16 @@ module nlm_stream_in
         core_macro <= 3'd0;
         core_column <= '0;
       end else if (beat_accept) begin
-        core_last_beat <= size_last_beat;
-        core_last_row <= size_last_row;
+        if (head_start) begin
+          core_last_beat <= start_last_beat;
+          core_last_row <= start_last_row;
+        end
         if (beat_position.incoming) begin
           core_column <= core_column + 5'd4;
         end
-        if (beat_position.beat == size_last_beat) begin
+        if (core_row_done) begin
           core_beat <= 7'd0;
-          core_row <= core_frame_done ? 10'd0 : position_row + 10'd1;
+          core_row <= core_row == core_last_row ? 10'd0 : core_row + 10'd1;
           core_global <= core_global + 1'b1;
           core_macro <= core_macro == 3'd5 ? 3'd0 : core_macro + 3'd1;
         end else begin
@@ -307,16 +346,38 @@ module nlm_stream_in
     frame_entry_t pin_entry;
     frame_entry_t head_entry;
     logic pin_entry_valid;
+    logic refresh;
     logic skipping;
     logic popping;
 
-    // frames announced by the current port
-    assign pin_entry = queue[pin_pointer[1:0]];
-    assign head_entry = queue[head.entry];
-    assign pin_entry_valid = pin_pointer != queue_write;
+    // The entry at the pin pointer is read through a register. It is marked stale for a cycle whenever the
+    // pointer moves, and an entry is written only at a pointer that is not yet valid.
     assign skipping = !framing && pin_entry_valid && !pin_entry.settings.temporal;
     assign popping = queue_read != pin_pointer && (!queue[queue_read[1:0]].settings.temporal || done_pending != 2'd0);
     assign queue_room = 3'(queue_write - queue_read) < 3'd4;
+
+    assign refresh = pin_pointer != queue_write && !pin_entry_valid;
+
+    always_ff @(posedge data_clk) begin
+      if (refresh) begin
+        pin_entry <= queue[pin_pointer[1:0]];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_entry_valid <= 1'b0;
+      end else begin
+        pin_entry_valid <= refresh || (pin_entry_valid && !skipping && !closing);
+      end
+    end
+
+    // the start beat at the head belongs to the last frame opened at the pin
+    always_ff @(posedge data_clk) begin
+      if (opening) begin
+        head_entry <= pin_entry;
+      end
+    end
 
     always_ff @(posedge data_clk) begin
       if (queue_push) begin
@@ -345,16 +406,17 @@ module nlm_stream_in
       end
     end
 
+    assign refresh_entry = refresh;
+    assign start_row = head_entry.base_row;
     assign open_width = pin_entry.settings.width;
     assign open_height = pin_entry.settings.height;
-    assign open_entry = pin_pointer[1:0];
     assign start_available = pin_entry_valid && pin_entry.settings.temporal;
     assign frame_open = 1'b0;
     assign frame_opened = '0;
 
-    assign size_last_beat = head.start ? head_entry.settings.width[9:2] - 7'd1 : core_last_beat;
-    assign size_last_row = head.start ? head_entry.settings.height - 10'd1 : core_last_row;
-    assign beat_position = head.start
+    assign start_last_beat = 7'(head_entry.settings.width[9:2] - 8'd1);
+    assign start_last_row = head_entry.settings.height - 10'd1;
+    assign beat_position = head_start
         ? '{row: head_entry.base_row, macro: head_entry.base_macro, beat: 7'd0, incoming: 1'b0,
             column: head_entry.base_column}
         : '{row: core_global, macro: core_macro, beat: core_beat, incoming: core_row >= 10'd3, column: core_column};
@@ -368,20 +430,25 @@ module nlm_stream_in
         core_global <= '0;
         core_macro <= 3'd0;
         core_column <= '0;
+      end else if (beat_accept && head_start) begin
+        core_last_beat <= start_last_beat;
+        core_last_row <= start_last_row;
+        core_beat <= 7'd1;
+        core_row <= 10'd0;
+        core_global <= head_entry.base_row;
+        core_macro <= head_entry.base_macro;
+        core_column <= head_entry.base_column;
       end else if (beat_accept) begin
-        core_last_beat <= size_last_beat;
-        core_last_row <= size_last_row;
-        core_column <= beat_position.column + (beat_position.incoming ? 5'd4 : 5'd0);
-        core_macro <= beat_position.beat == size_last_beat
-                      ? (beat_position.macro == 3'd5 ? 3'd0 : beat_position.macro + 3'd1)
-                      : beat_position.macro;
-        if (beat_position.beat == size_last_beat) begin
+        if (beat_position.incoming) begin
+          core_column <= core_column + 5'd4;
+        end
+        if (core_row_done) begin
           core_beat <= 7'd0;
-          core_row <= core_frame_done ? 10'd0 : position_row + 10'd1;
-          core_global <= beat_position.row + 1'b1;
+          core_row <= core_row == core_last_row ? 10'd0 : core_row + 10'd1;
+          core_global <= core_global + 1'b1;
+          core_macro <= core_macro == 3'd5 ? 3'd0 : core_macro + 3'd1;
         end else begin
           core_beat <= core_beat + 7'd1;
-          core_global <= beat_position.row;
         end
       end
     end

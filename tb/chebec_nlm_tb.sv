@@ -35,6 +35,7 @@ module chebec_nlm_tb;
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;
   localparam int GAP_PACED = 2;
+  localparam int GAP_ROW_START = 3;
 
   localparam int PREVIOUS_FREE = 0;
   localparam int PREVIOUS_BEHIND = 1;
@@ -46,7 +47,8 @@ module chebec_nlm_tb;
   localparam int PATTERN_FLAT = 2;
   localparam int PATTERN_EXTREME = 3;
   localparam int PATTERN_SPECKLE = 4;
-  localparam int PATTERNS = 5;
+  localparam int PATTERN_NOISE = 5;
+  localparam int PATTERNS = 6;
 
   localparam int PACED_GAP = 48;
   localparam int BEHIND_DELAY = 24;
@@ -234,6 +236,10 @@ module chebec_nlm_tb;
   bit framing_noise;
   int picture_current[$];
   int picture_previous[$];
+  int noise_level;
+  int noise_slope;
+  int noise_amplitude;
+  int row_start_gaps[2];
 
   function automatic string mode_name(int temporal);
     if (temporal != 0) begin
@@ -800,7 +806,7 @@ module chebec_nlm_tb;
 
   function automatic int stimulus_gap(int mode, int stream);
     int choice;
-    if (mode == GAP_PACED) begin
+    if (mode == GAP_PACED || mode == GAP_ROW_START) begin
       return PACED_GAP;
     end
     if (mode == GAP_RANDOM) begin
@@ -902,6 +908,10 @@ module chebec_nlm_tb;
             picture_current.push_back(clamp_pixel(block_level[(row / 8 % 8) * 8 + column / 8 % 8] *
                                                   random_range(STREAM_DATA, 30, 170) / 100));
           end
+          PATTERN_NOISE: begin
+            picture_current.push_back(clamp_pixel(noise_level + (row + column) * noise_slope / 4 +
+                                                  random_range(STREAM_DATA, -noise_amplitude, noise_amplitude)));
+          end
           default: begin
             picture_current.push_back(clamp_pixel(100 + (row * 7 + column * 11) % 700 +
                                                   random_range(STREAM_DATA, -amplitude, amplitude)));
@@ -935,6 +945,7 @@ module chebec_nlm_tb;
     int row_beats;
     int first_serial;
     int serial;
+    int gap;
     logic start;
     logic last;
     beat_t beat;
@@ -949,8 +960,13 @@ module chebec_nlm_tb;
         start = random_chance(STREAM_DATA, 15);
         last = random_chance(STREAM_DATA, 30) ? !last : last;
       end
-      serial = push_current(new_beat(pack_beat(1'b0, 4 * index), {1'b0, start}, last,
-                                     stimulus_gap(current_gap_mode, STREAM_DATA)));
+      gap = stimulus_gap(current_gap_mode, STREAM_DATA);
+      if (current_gap_mode == GAP_ROW_START && index % row_beats == 0) begin
+        gap = row_start_gaps[0];
+      end else if (current_gap_mode == GAP_ROW_START && index % row_beats == 1) begin
+        gap = row_start_gaps[1];
+      end
+      serial = push_current(new_beat(pack_beat(1'b0, 4 * index), {1'b0, start}, last, gap));
       if (index == 0) begin
         first_serial = serial;
       end
@@ -1137,6 +1153,22 @@ module chebec_nlm_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
   endtask
 
+  // slow rows whose last beat and the next row's first beats come close together
+  task automatic run_pacing();
+    measure_latency = 1'b1;
+    check_frame_end = 1'b1;
+    current_gap_mode = GAP_ROW_START;
+    previous_mode = PREVIOUS_PACED;
+    row_start_gaps = '{12, 0};
+    push_configuration(32, 10, 20, 0);
+    push_frame(32, 10, 1'b0, PATTERN_TEXTURE);
+    row_start_gaps = '{9, 0};
+    push_configuration(32, 10, 20, 1);
+    push_frame(32, 10, 1'b1, PATTERN_TEXTURE);
+    wait_done(60000, "paced rows");
+    $display("%0d bounded groups measured, worst %0d cycles", latency_groups, worst_latency);
+  endtask
+
   task automatic run_sizes();
     push_configuration(8, 4, 60, 1);
     push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
@@ -1146,6 +1178,13 @@ module chebec_nlm_tb;
     push_frame(8, 512, 1'b1, PATTERN_TEXTURE);
     push_configuration(8, 4, 255, 0);
     push_frame(8, 4, 1'b0, PATTERN_EXTREME);
+
+    // strong noise at the smallest scale puts most weights on the interpolated slopes of the table
+    noise_level = 800;
+    noise_slope = 0;
+    noise_amplitude = 250;
+    push_configuration(64, 32, 1, 0);
+    push_frame(64, 32, 1'b0, PATTERN_NOISE);
     wait_done(60000, "size frames");
   endtask
 
@@ -1389,6 +1428,21 @@ module chebec_nlm_tb;
     push_frame(8, 6, 1'b1, PATTERN_TEXTURE);
     wait_release();
     wait_done(20000, "frame after the stall");
+
+    // more spatial frames in a row than the previous-frame queue holds, then temporal ones with an early stream
+    push_configuration(8, 4, 35, 0);
+    for (int count = 0; count < 6; count++) begin
+      push_frame(8, 4, 1'b0, count % 2 == 0 ? PATTERN_TEXTURE : PATTERN_RANDOM);
+    end
+    push_configuration(12, 4, 80, 1);
+    push_frame(12, 4, 1'b1, PATTERN_SPECKLE);
+    push_configuration(8, 5, 25, 0);
+    for (int count = 0; count < 5; count++) begin
+      push_frame(8, 5, 1'b0, PATTERN_TEXTURE);
+    end
+    push_configuration(8, 4, 12, 1);
+    push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
+    wait_done(20000, "spatial frames between temporal ones");
     print_frames_summary();
   endtask
 
@@ -1491,6 +1545,7 @@ module chebec_nlm_tb;
       "reset": run_reset();
       "framing": run_framing();
       "previous": run_previous();
+      "pacing": run_pacing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
