@@ -32,9 +32,9 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 PLACED_DEF := $(BUILD)/$(DESIGN).placed.def
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
-FLOW_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
+FLOW_COMMON := flow/load.tcl flow/regions.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
 
-.PHONY: all synth floorplan place check early function model-check ci clean FORCE
+.PHONY: all synth floorplan place check early function model-check equiv ci clean FORCE
 all: place check
 
 # content sums
@@ -110,6 +110,24 @@ MODEL_CHECK_FILES := -Irtl rtl/nlm_pkg.sv model/nlm_model_pkg.sv rtl/nlm_weight_
 model-check:
 	$(SIM_RUN) $(MODEL_CHECK_FILES) --top nlm_model_check +cases=tests/cases
 
+# equivalence of the last netlist of the flow with the RTL
+# EQUIV_FROM=routed takes the database of the final stage once the flow writes it.
+EQUIV_FROM ?= placed
+EQUIV_DB_placed := $(BUILD)/6_detail_place.odb
+EQUIV_DB_routed := $(BUILD)/final/$(DESIGN).odb
+EQUIV_DB := $(EQUIV_DB_$(EQUIV_FROM))
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST := $(EQUIV_DIR)/$(DESIGN).$(EQUIV_FROM).v
+EQUIV_WALL ?= 1800
+
+$(EQUIV_NETLIST): $(EQUIV_DB) flow/write_netlist.tcl
+	@mkdir -p $(EQUIV_DIR)
+	DB_IN=$(EQUIV_DB) NETLIST_OUT=$@ $(PNR_RUN) -log $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
+
+equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
+	EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
+
 # what CI runs, in order; the last line counts the steps
 CI_STEPS := model-check function synth place check early
 ci:
@@ -120,3 +138,134 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# clock tree, routing and final views
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+export LAYER_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+FINAL := $(BUILD)/final
+GUIDE := $(BUILD)/8_global_route.guide
+ROUTE_COMMON := flow/load_corners.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
+
+$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
+$(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl $(ROUTE_COMMON)))
+$(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
+$(eval $(call content_sum,final,$(BUILD)/9_detail_route.odb flow/final.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON)))
+
+define route_stage
+$(BUILD)/$(1): $(BUILD)/sums/$(2).sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	DB_IN=$(3) DB_OUT=$$@ GUIDE=$(GUIDE) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	  $(PNR_RUN) -log $(LOGS)/$(2).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
+	@cat $(REPORTS)/$(2)_summary.txt 2>/dev/null || true
+endef
+
+$(eval $(call route_stage,7_clock_tree.odb,clock_tree,$(BUILD)/6_detail_place.odb))
+$(eval $(call route_stage,8_global_route.odb,global_route,$(BUILD)/7_clock_tree.odb))
+$(eval $(call route_stage,9_detail_route.odb,detail_route,$(BUILD)/8_global_route.odb))
+
+# final DEF, netlist, GDS, timing by mode, clock report and picture
+$(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
+	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
+	DB_IN=$(BUILD)/9_detail_route.odb FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
+	for mode in func shift; do \
+	  DB_IN=$(BUILD)/9_detail_route.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
+	    $(PNR_RUN) -log $(LOGS)/timing_$$mode.log flow/timing_report.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/timing_$$mode.log; exit 1; }; \
+	done
+	DEF=$(FINAL)/chebec_nlm.def GDS=$(FINAL)/chebec_nlm.gds $(GDS_RUN) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
+	@mkdir -p -m 700 $(BUILD)/view
+	DEF=$(FINAL)/chebec_nlm.def REPORTS=$(REPORTS) $(VIEW_RUN) flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1 || (tail -30 $(LOGS)/routed_picture.log; exit 1)
+	@cat $(REPORTS)/final_timing_func.txt $(REPORTS)/final_timing_shift.txt
+
+# clock insertion delay and skew at each corner
+clock-report: $(BUILD)/9_detail_route.odb
+	DB_IN=$(BUILD)/9_detail_route.odb SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	  $(PNR_RUN) scripts/clock_report.tcl
+
+clock: $(BUILD)/7_clock_tree.odb
+route: $(BUILD)/9_detail_route.odb
+final: $(FINAL)/chebec_nlm.def clock-report
+.PHONY: clock route final clock-report
+
+# checks of the placed design, or of the final one once it exists
+CHECK_THREADS ?= 3
+CHECK_DIR := build/checks
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+PLACED_NETLIST := $(BUILD)/$(DESIGN).placed.v
+CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_GDS ?= $(wildcard $(FINAL_GDS))
+CHECK_SPEF ?= $(wildcard $(BUILD)/final/$(DESIGN).spef)
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SIM_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v
+GATE_SIM = $(SIM_RUN) $(SIM_GATE_OPTIONS) $(SIM_GATE_TIMESCALE) $(SIM_THREADS) $(CHECK_THREADS)
+.PHONY: reset-sim scan-sim power gated topmetal2 checks
+
+$(PLACED_NETLIST): $(BUILD)/6_detail_place.odb
+	DB_IN=$< NETLIST_OUT=$@ $(CHECK_PNR_RUN) scripts/write_netlist.tcl > /dev/null
+
+# reset from X at the minimum length, RTL and synthesized netlist
+reset-sim: $(CHECK_SYNTH_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(SIM_RUN) +define+FUNCTIONAL -Irtl $(RTL_FILES) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
+	  --top chebec_nlm_reset_tb $(SIM_THREADS) $(CHECK_THREADS) > $(CHECK_DIR)/reset_rtl.log 2>&1; \
+	  rtl=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_rtl.log | sed "s/^/rtl: /"; \
+	$(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
+	  --top chebec_nlm_reset_tb > $(CHECK_DIR)/reset_netlist.log 2>&1; \
+	  netlist=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_netlist.log | sed "s/^/netlist: /"; \
+	grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_rtl.log && grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_netlist.log && \
+	  [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+
+# scan shift through every chain, lengths traced in the layout
+scan-sim: $(CHECK_DEF) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(CHECK_DEF) CHAINS=$(CHECK_DIR)/chains.txt $(CHECK_PNR_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/chains.log 2>&1; \
+	  status=$$?; grep -E "^chain|flip-flops|SCAN CHAINS" $(CHECK_DIR)/chains.log || tail -12 $(CHECK_DIR)/chains.log; \
+	  [ $$status -eq 0 ]
+	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) tests/chebec_nlm_scan_tb.sv --top chebec_nlm_scan_tb \
+	  $$(awk '{printf "+length%d=%d ", $$1, $$2; if ($$3) printf "+invert%d ", $$1}' $(CHECK_DIR)/chains.txt) \
+	  > $(CHECK_DIR)/scan_sim.log 2>&1; status=$$?; tail -10 $(CHECK_DIR)/scan_sim.log; \
+	  [ $$status -eq 0 ] && grep -q "SCAN SHIFT PASS" $(CHECK_DIR)/scan_sim.log
+
+# standard-cell power of the three bench runs at the typical corner
+# The simulator writes the activity of every net from its command line, because the bench itself writes no file.
+POWER_RUNS := workload idle spatial
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+power: $(CHECK_DEF) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/power
+	for run in $(POWER_RUNS); do \
+	  $(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv --top chebec_nlm_tb +test=$$run \
+	    $(call SIM_ACTIVITY,$(CHECK_DIR)/power/$$run.saif,chebec_nlm_tb.dut) > $(CHECK_DIR)/power/$$run.log 2>&1 && \
+	    grep -q "BENCH PASS" $(CHECK_DIR)/power/$$run.log || { tail -5 $(CHECK_DIR)/power/$$run.log; exit 1; }; \
+	done
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) THREADS=$(CHECK_THREADS) REPORTS=$(CHECK_DIR)/power ACTIVITY_SCOPE=chebec_nlm_tb/dut \
+	  RUNS="$(foreach run,$(POWER_RUNS),$(run) $(CHECK_DIR)/power/$(run).saif)" \
+	  $(CHECK_PNR_RUN) scripts/power.tcl > $(CHECK_DIR)/power/power.log 2>&1; status=$$?; \
+	  grep -E "^parasitics|standard cells|/ workload|^power:|POWER" $(CHECK_DIR)/power/power.log || tail -12 $(CHECK_DIR)/power/power.log; \
+	  [ $$status -eq 0 ]
+
+# flip-flops behind clock gates, traced in the netlist
+gated: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	NETLIST=$(CHECK_NETLIST) $(CHECK_PNR_RUN) scripts/clock_gating.tcl > $(CHECK_DIR)/gated.log 2>&1; status=$$?; \
+	  grep -E "flip-flops|clock pins|CLOCK GATING" $(CHECK_DIR)/gated.log || tail -12 $(CHECK_DIR)/gated.log; \
+	  [ $$status -eq 0 ]
+
+# nothing on TopMetal2, and the kit's TM2.bR measured should anything appear
+topmetal2: $(CHECK_DEF) $(CHECK_GDS)
+	@mkdir -p $(CHECK_DIR)
+	$(LAYOUT_CHECK_RUN) scripts/topmetal2.py -rd def=$(CHECK_DEF) $(if $(CHECK_GDS),-rd gds=$(CHECK_GDS)) \
+	  -rd layer_map=$(KIT_LAYER_MAP) -rd "lef_files=$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" > $(CHECK_DIR)/topmetal2.log 2>&1; \
+	  status=$$?; grep -v "^Warning" $(CHECK_DIR)/topmetal2.log; [ $$status -eq 0 ]
+
+checks: reset-sim scan-sim gated topmetal2 power

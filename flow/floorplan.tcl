@@ -79,7 +79,7 @@ set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width [um [$macro_master_db getWidth]]
 set macro_height [um [$macro_master_db getHeight]]
 set east_x [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
-set west_x [expr {floor(($east_x - $macro_gap - $macro_width) / $site_width) * $site_width}]
+set west_x [expr {floor(($east_x - $column_gap - $macro_width) / $site_width) * $site_width}]
 
 # rows from the core edge inwards: outer row, channel, outer row, inner row
 set outer_edge [expr {$core_top - $macro_height}]
@@ -105,6 +105,16 @@ foreach prefix [list $north_strip_prefix $south_strip_prefix] rows [list $north_
 
 # rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# routing lane between the columns
+# Macros block Metal2 and Metal4, so this lane is the only vertical way through a strip for the read data of its
+# outer rows. No cell is placed in it.
+foreach rows [list $north_rows $south_rows] {
+  set bottoms [lmap row $rows {lindex $row 0}]
+  set bottom [tcl::mathfunc::min {*}$bottoms]
+  set top [expr {[tcl::mathfunc::max {*}$bottoms] + $macro_height}]
+  odb::dbBlockage_create $block [dbu [expr {$west_x + $macro_width}]] [dbu $bottom] [dbu $east_x] [dbu $top]
+}
 
 # lane regions
 # Each lane group is held in its half of the core east of the west band, outside the strips and their channels,
@@ -169,5 +179,23 @@ make_region south_lanes [list \
   [list $band_right $core_bottom $strip_left $south_strip_top]] $south_members
 puts [format "lane regions: north %d cells, %.0f um2, down to y %.1f um; south %d cells, %.0f um2, up to y %.1f um" \
   [llength $north_members] $north_area $north_edge [llength $south_members] $south_area $south_edge]
+
+# line buffer regions
+# Each strip's line buffer logic is held to its channel and to the zone along the inner row's pins. Left free, the
+# window logic filled the channels, and its patches to the lanes then overflowed the gap between the columns.
+proc prefix_members {prefix} {
+  set members {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} { lappend members $inst }
+  }
+  if {![llength $members]} { error "no instances under $prefix" }
+  return $members
+}
+set north_channel [list $strip_left [expr {[lindex $north_rows 1 0] + $macro_height}] $core_right [lindex $north_rows 0 0]]
+set south_channel [list $strip_left [expr {$core_bottom + $macro_height}] $core_right [lindex $south_rows 1 0]]
+set north_zone [list $strip_left $north_strip_bottom $core_right [expr {[lindex $north_rows 2 0] - $macro_halo}]]
+set south_zone [list $strip_left [expr {[lindex $south_rows 2 0] + $macro_height + $macro_halo}] $core_right $south_strip_top]
+make_region north_buffer [list $north_channel $north_zone] [prefix_members "${north_strip_prefix}u_line_buffer."]
+make_region south_buffer [list $south_channel $south_zone] [prefix_members "${south_strip_prefix}u_line_buffer."]
 
 write_db $::env(DB_OUT)

@@ -2,19 +2,21 @@
 set top chebec_nlm
 set site CoreSite
 set signal_layers Metal2-Metal5
+set route_layers Metal2-Metal5
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # floorplan
 # The outline is derived from synthesis while die_width is empty, and fixed here at RTL freeze.
-set die_width {}
-set die_height {}
+set die_width 1942.56
+set die_height 2528.82
 set aspect_ratio 1.3
 set target_utilization 0.62
 set core_margin_x 10.08
 set core_margin_y 11.34
 set band_width 200.0
-set channel_width 60.0
+set channel_width 80.0
 set macro_gap 5.0
+set column_gap 100.0
 set macro_halo 5.0
 set north_strip_prefix {g_frame[0].}
 set south_strip_prefix {g_frame[1].}
@@ -69,6 +71,25 @@ set paths_per_class 5
 # global route estimate
 set layer_adjustment 0.3
 set mouth_window 120.0
+
+# clock tree
+set root_zone_gap 5.0
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.25
+set sram_clock_lead 0.3
+set sram_branch_buffer sg13g2_buf_8
+set sram_branch_step 250.0
+set hold_margin 0.1
+
+# global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and final views
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_time_limit 3600
 
 # checks
 set repair_allowance 0.06

@@ -1,0 +1,258 @@
+source flow/load_corners.tcl
+estimate_parasitics -placement
+
+# placement regions released
+# The regions have served the placer. Kept, they push clock and repair buffers out of the lanes and channels that
+# they serve, and the tree then spans the region edges.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# unit clock gates beside the root
+# A gate on the clock port that drives further gates is a unit's gate. These stand in the free band just west of
+# the south lane region, next to the clock pin, so that a unit's whole subtree is stopped at its trunk.
+set clock_net [[$block findBTerm clk] getNet]
+set unit_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq $clock_gate_master} {
+      lappend unit_gates $inst
+      break
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set zone_right [expr {[$core xMin] + [dbu $band_width]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set x [expr {$zone_right - [dbu $root_zone_gap]}]
+set y [$core yMin]
+foreach gate $unit_gates {
+  set width [[$gate getMaster] getWidth]
+  set x [expr {$x - $width - 2 * $site_width}]
+  if {$x < [$core xMin] + [dbu 20.0]} {
+    set x [expr {$zone_right - [dbu $root_zone_gap] - $width - 2 * $site_width}]
+    set y [expr {$y + $row_height}]
+  }
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  if {[$gate getGroup] ne "NULL"} { [$gate getGroup] removeInst $gate }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+puts "unit clock gates beside the root: [llength $unit_gates]"
+detailed_placement
+
+# SRAM clock pins off the register tree
+# The macros get a branch of their own after the register tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+
+# register tree
+# Liberty's fanout limit of 8 binds the clock nets too, so every cluster is held to it.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latency of a pin, midway between early and late
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} { return "" }
+  expr {($early + $late) / 2}
+}
+set ::clock_tree_built 1
+set sinks [::clock_arrival::sinks clk]
+set mean [::clock_arrival::mean [dict get $sinks slow]]
+puts [format "mean register clock arrival at the slow corner %.3f ns" $mean]
+
+# SRAM clock branch
+# Each strip gets a buffer chain from an ungated net of the register tree to a buffer beside every macro clock pin.
+# A first chain from the root measures the delay per micron of such a chain. The tap is then the latest tree net
+# from which the chain still reaches the pins at least sram_clock_lead ahead of the mean register arrival.
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set latency [pin_latency [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
+    if {$latency eq ""} continue
+    lassign [$driver getAvgXY] found_xy x y
+    lappend found [list $net $latency $x $y $loads]
+  }
+  return $found
+}
+
+set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
+set branch_count 0
+proc branch_buffer {x y input} {
+  set name "sram_clock_[incr ::branch_count]"
+  set inst [odb::dbInst_create $::block $::branch_master $name]
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc remove_branch {first} {
+  set queue [list $first]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [string match sram_clock_* [[$iterm getInst] getName]]} {
+        lappend queue [$iterm getInst]
+      }
+    }
+    foreach iterm [$output getITerms] { if {[$iterm getInst] ne $inst} { $iterm disconnect } }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# chain from a tap net to the middle of the strip, then one buffer per macro at its pin side
+proc build_branch {tap pins} {
+  lassign [lindex $tap 0] net
+  lassign $tap - - x0 y0
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / double([dbu $::sram_branch_step]))))}]
+  set input [lindex $tap 0]
+  set first ""
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set walked [expr {$length * $stage / double($stages)}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$walked <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $walked : -$walked)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($walked - $rise)}]
+      set y $y1
+    }
+    set inst [branch_buffer $x $y $input]
+    if {$first eq ""} { set first $inst }
+    set input [[$inst findITerm X] getNet]
+  }
+  foreach pin $pins {
+    set macro [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] - px py
+    set side [expr {$py > ([$macro yMin] + [$macro yMax]) / 2 ? 1 : -1}]
+    set offset [dbu [expr {$::macro_halo + 2.0}]]
+    set y [expr {$side > 0 ? [$macro yMax] + $offset : [$macro yMin] - $offset}]
+    set inst [branch_buffer $px $y $input]
+    $pin connect [[$inst findITerm X] getNet]
+  }
+  list $first $length
+}
+
+proc sram_arrival {pins} {
+  set times [lmap pin $pins {pin_latency [get_pins "[[$pin getInst] getName]/A_CLK"] slow}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set strips {}
+foreach pin $sram_clock_pins {
+  dict lappend strips [expr {[lindex [$pin getAvgXY] 2] > [[$block getCoreArea] yCenter] ? "north" : "south"}] $pin
+}
+set wanted [expr {$mean - $sram_clock_lead - 0.1}]
+foreach side [dict keys $strips] {
+  set pins [dict get $strips $side]
+  set nets [tree_nets $clock_net]
+  set root [lsearch -inline -index 0 $nets $clock_net]
+  if {$root eq ""} { set root [lindex [lsort -real -index 1 $nets] 0] }
+  lassign [build_branch $root $pins] first length
+  estimate_parasitics -placement
+  set arrival [sram_arrival $pins]
+  set per_um [expr {($arrival - [lindex $root 1]) / [um $length]}]
+  set fixed [expr {$arrival - [lindex $root 1] - $per_um * [um $length]}]
+  puts [format "%s strip from the root: %.3f ns over %.0f um" $side $arrival [um $length]]
+
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set candidates {}
+  foreach net $nets {
+    lassign $net handle latency x y loads
+    if {$loads >= $cts_cluster_size || [string match sram_clock_* [$handle getName]]} continue
+    set expected [expr {$latency + $per_um * [um [expr {abs($cx - $x) + abs($cy - $y)}]] + $fixed}]
+    if {$expected <= $wanted && $expected > $arrival} {
+      lappend candidates [list $net $expected]
+    }
+  }
+
+  # the estimate misses the load of the new chain on the tap, so each choice is measured and the root kept if none holds
+  set best $root
+  set tries 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {[incr tries] > 4} break
+    remove_branch $first
+    lassign [build_branch [lindex $candidate 0] $pins] first
+    estimate_parasitics -placement
+    if {[sram_arrival $pins] <= $mean - $sram_clock_lead} {
+      set best [lindex $candidate 0]
+      break
+    }
+  }
+  if {$best eq $root && $tries > 0} {
+    remove_branch $first
+    build_branch $root $pins
+    estimate_parasitics -placement
+  }
+  puts [format "%s strip: tap %s at %.3f ns, SRAM clock %.3f ns, mean register arrival %.3f ns" \
+    $side [[lindex $best 0] getName] [lindex $best 1] [sram_arrival $pins] $mean]
+}
+puts "SRAM clock buffers: $branch_count"
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary clock_tree $::env(REPORTS)/clock_tree_before_repair.txt
+
+# repair at both corners
+repair_design
+repair_timing -setup -skip_remap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+timing_summary clock_tree $::env(REPORTS)/clock_tree_summary.txt
+report_clock_latency
+report_design_area
+write_db $::env(DB_OUT)

@@ -1,0 +1,71 @@
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+
+# parasitics from the wires where the design is routed
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set wired 1; break }
+}
+if {$wired} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} { return "" }
+  expr {($early + $late) / 2}
+}
+
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_pins "[$inst getName]/A_CLK" }
+}
+
+set macro_names [lmap name $macro_pins {string map {\\ {}} $name}]
+set sinks [::clock_arrival::sinks clk]
+set failures {}
+set out [open $::env(REPORTS)/clock_report.txt w]
+puts $out [format "%-6s %9s %9s %9s %9s %9s %9s %9s %9s" corner registers min mean max skew sram_min sram_max lead]
+foreach corner {slow fast} {
+  if {![dict exists $sinks $corner]} {
+    lappend failures "no register arrivals at the $corner corner"
+    continue
+  }
+  # the helper's sinks may hold the macro clock pins, which are reported on their own
+  set times {}
+  dict for {pin latency} [dict get $sinks $corner] {
+    if {[string map {\\ {}} [get_full_name $pin]] ni $macro_names} { lappend times $latency }
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set sram {}
+  foreach name $macro_pins {
+    set latency [pin_latency [get_pins $name] $corner]
+    if {$latency eq ""} {
+      lappend failures "no clock arrival at $name, $corner corner"
+    } else {
+      lappend sram $latency
+    }
+  }
+  if {![llength $sram]} continue
+  set sram_low [tcl::mathfunc::min {*}$sram]
+  set sram_high [tcl::mathfunc::max {*}$sram]
+  set lead [expr {$mean - $sram_high}]
+  puts $out [format "%-6s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $corner [llength $times] \
+    $low $mean $high [expr {$high - $low}] $sram_low $sram_high $lead]
+  if {$corner eq "slow" && $lead < $sram_clock_lead} {
+    lappend failures [format "SRAM clock leads the mean register arrival by %.3f ns, %.3f ns needed" $lead $sram_clock_lead]
+  }
+  if {$high - $low <= 0.0} {
+    lappend failures "no clock tree: every register has the same arrival at the $corner corner"
+  }
+}
+foreach failure $failures { puts $out "FAIL $failure" }
+close $out
+puts [exec cat $::env(REPORTS)/clock_report.txt]
+if {[llength $failures]} { exit 1 }
