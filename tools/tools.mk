@@ -14,3 +14,22 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/view $(
 # simulation, four-state, from a file list
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
+
+# GDS merge, in KLayout's batch mode
+GDS_TOOL := klayout
+GDS_RUN = $(GDS_TOOL) -zz -r
+
+# equivalence of the last netlist with the RTL
+EQUIV_TOOL := eqcheck
+EQUIV_RUN = tools/equiv.sh
+
+# gate-level simulation with the kit's cell models, and a dump of every net for power
+SIM_GATE_OPTIONS := -nospecify +define+FUNCTIONAL
+SIM_DUMP := -vcd
+SIM_THREADS := --threads
+
+# layout checks in KLayout's batch mode, with -rd NAME=VALUE for the script's variables
+LAYOUT_CHECK_RUN = klayout -zz -r
+
+# checks of the routed block by the router's own commands
+export ROUTE_CHECKS := tools/route_checks.tcl
