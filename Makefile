@@ -129,7 +129,7 @@ equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
 	EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
 
 # what CI runs, in order; the last line counts the steps
-CI_STEPS := model-check function synth place check early
+CI_STEPS := model-check function synth place check early route-check
 ci:
 	@for step in $(CI_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -269,3 +269,17 @@ topmetal2: $(CHECK_DEF) $(CHECK_GDS)
 	  status=$$?; grep -v "^Warning" $(CHECK_DIR)/topmetal2.log; [ $$status -eq 0 ]
 
 checks: reset-sim scan-sim gated topmetal2 power
+
+# routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
+# An SDC object that matches nothing is only warned of, so the log is read for it.
+route-check: $(BUILD)/9_detail_route.odb
+	@for mode in func shift; do \
+	  log=$(LOGS)/route_check_$$mode.log; \
+	  DB_IN=$(BUILD)/9_detail_route.odb SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
+	    $(PNR_RUN) -log $$log scripts/route_check.tcl > /dev/null 2>&1; status=$$?; \
+	  echo "mode $$mode"; grep -E "^(PASS|FAIL)" $$log; \
+	  unmatched=$$(grep -cE "STA-0(363|366|473)|not found" $$log); \
+	  echo "$$unmatched constraints that match nothing"; \
+	  [ $$status -eq 0 ] && [ $$unmatched -eq 0 ] && grep -q "^PASS: " $$log || exit 1; \
+	done
+.PHONY: route-check
