@@ -247,7 +247,9 @@ queue of the previous-frame port. It empties the line buffers logically,
 clears the output buffer and loads the defaults into the shadow register, so
 a configuration received before reset is lost. ``m_out_tdata``,
 ``m_out_tlast`` and ``m_out_tuser`` carry no meaning while ``m_out_tvalid``
-is low.
+is low, but reset clears them, so that no control output is unknown after
+reset. ``scan_out`` is also known after reset in operation, because each
+scan chain ends on a reset flip-flop.
 
 To count the release, number the rising edges of ``clk`` from edge 1, the
 first at which ``rst_n`` is sampled high. The synchronizer releases the
@@ -255,7 +257,10 @@ registers of the block after edge 2, and they first load at edge 3. Every
 ``tready`` and ``tvalid`` output is low at edges 1 to 3. ``s_cur_tready``
 is high after edge 3, so a beat offered on the current-frame port is accepted
 at edge 4. ``s_prv_tready`` stays low until a temporal frame is queued, and
-``m_out_tvalid`` until the first result is ready.
+``m_out_tvalid`` until the first result is ready. In test mode the
+synchronizer is bypassed, so the registers first load at edge 1, the outputs
+are low at edge 1 only, and a beat offered on the current-frame port is
+accepted at edge 2.
 
 A reset in the middle of a transfer has this outcome on each port:
 

@@ -97,6 +97,15 @@ module nlm_stream_out
   always_ff @(posedge unit_clk) begin
     if (take_beat) begin
       out_pixels <= beat_pixels[read_beat];
+    end
+  end
+
+  // framing flags are reset, so that no control output is unknown before the first beat
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_out_tuser <= 1'b0;
+      m_out_tlast <= 1'b0;
+    end else if (take_beat) begin
       m_out_tuser <= beat_first[read_beat];
       m_out_tlast <= beat_last[read_beat];
     end
