@@ -224,6 +224,8 @@ module chebec_nlm_tb;
   int current_serial;
   int previous_serial;
   int reset_countdown;
+  bit test_mode_wanted;
+  bit scan_en_wanted;
   int ready_mode;
   int ready_percent;
   int pulse_countdown;
@@ -360,31 +362,40 @@ module chebec_nlm_tb;
   endfunction
 
   // expected pixels, missing input read as zero
-  function automatic void compute_expected(int frame, int rows);
-    pixel_array_t current;
-    pixel_array_t previous;
-    pixel_array_t filtered;
-    int width;
-    int pixels;
-    int beat;
-    width = frame_width[frame];
-    pixels = width * frame_height[frame];
-    current = new[pixels];
-    previous = new[pixels];
-    for (int k = 0; k < pixels; k++) begin
-      beat = k / 4;
-      current[k] = (beat < frame_current_beats[frame]) ? beat_pixel(current_data[frame_current_base[frame] + beat], k % 4) : 0;
-      previous[k] = 0;
-      if (frame_temporal[frame] != 0 && frame_previous_base[frame] >= 0 && beat < frame_previous_beats[frame]) begin
-        previous[k] = beat_pixel(previous_data[frame_previous_base[frame] + beat], k % 4);
+  // The simulator copies a plain function into every place that calls it, and unrolls the model's loops. The model
+  // and the stimulus builders are therefore static methods of classes, which keeps the bench quick to compile.
+  class reference;
+
+    static function void compute_expected(int frame, int rows);
+      pixel_array_t current;
+      pixel_array_t previous;
+      pixel_array_t filtered;
+      int width;
+      int pixels;
+      int beat;
+      width = frame_width[frame];
+      pixels = width * frame_height[frame];
+      current = new[pixels];
+      previous = new[pixels];
+      for (int k = 0; k < pixels; k++) begin
+        beat = k / 4;
+        current[k] = 0;
+        if (beat < frame_current_beats[frame]) begin
+          current[k] = beat_pixel(current_data[frame_current_base[frame] + beat], k % 4);
+        end
+        previous[k] = 0;
+        if (frame_temporal[frame] != 0 && frame_previous_base[frame] >= 0 && beat < frame_previous_beats[frame]) begin
+          previous[k] = beat_pixel(previous_data[frame_previous_base[frame] + beat], k % 4);
+        end
       end
-    end
-    filtered = filter_rows(current, previous, width, frame_height[frame], frame_scale[frame], frame_temporal[frame] != 0,
-                           rows);
-    for (int k = 0; k < rows * width; k++) begin
-      expected_pixels[frame_output_base[frame] + k] = filtered[k];
-    end
-  endfunction
+      filtered = filter_rows(current, previous, width, frame_height[frame], frame_scale[frame],
+                             frame_temporal[frame] != 0, rows);
+      for (int k = 0; k < rows * width; k++) begin
+        expected_pixels[frame_output_base[frame] + k] = filtered[k];
+      end
+    endfunction
+
+  endclass
 
   function automatic void compare_pixel(int frame, int offset);
     int index;
@@ -405,7 +416,7 @@ module chebec_nlm_tb;
     if (frame_temporal[frame] != 0 && frame_previous_beats[frame] < frame_beats(frame)) begin
       return;
     end
-    compute_expected(frame, frame_height[frame]);
+    reference::compute_expected(frame, frame_height[frame]);
     frame_state[frame] = FRAME_CHECKED;
     for (int k = 0; k < frame_output_pixels[frame]; k++) begin
       compare_pixel(frame, k);
@@ -419,7 +430,7 @@ module chebec_nlm_tb;
       return;
     end
     rows = (frame_output_pixels[frame] + frame_width[frame] - 1) / frame_width[frame];
-    compute_expected(frame, rows);
+    reference::compute_expected(frame, rows);
     for (int k = 0; k < frame_output_pixels[frame]; k++) begin
       compare_pixel(frame, k);
     end
@@ -582,6 +593,11 @@ module chebec_nlm_tb;
     end
   endfunction
 
+  // the synchronizer holds the ports quiet for three edges after the release, and test mode bypasses its two stages
+  function automatic int release_length();
+    return test_mode === 1'b1 ? 1 : 3;
+  endfunction
+
   // reset and stream rules at every edge
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -592,7 +608,7 @@ module chebec_nlm_tb;
       in_reset = 1'b1;
       release_edges = 0;
       quiet = 1'b1;
-    end else if (release_edges < 3) begin
+    end else if (release_edges < release_length()) begin
       if (release_edges == 0) begin
         release_edge = cycle;
       end
@@ -698,6 +714,8 @@ module chebec_nlm_tb;
     end else begin
       rst_n = 1'b1;
     end
+    test_mode = test_mode_wanted;
+    scan_en = scan_en_wanted;
 
     if (!rst_n) begin
       current_holding = 1'b0;
@@ -770,19 +788,20 @@ module chebec_nlm_tb;
   endtask
 
   task automatic wait_release();
-    while (reset_countdown > 0 || !rst_n || release_edges < 3) begin
+    while (reset_countdown > 0 || !rst_n || release_edges < release_length()) begin
       step(1);
     end
   endtask
 
-  // a beat offered at the release is taken at the fourth edge
+  // a beat offered at the release is taken at the fourth edge, or at the second in test mode
   task automatic check_first_accept();
     while (first_accept_after_release < release_edge && cycle < release_edge + 50) begin
       step(1);
     end
-    if (first_accept_after_release != release_edge + 3) begin
-      fail($sformatf("beat offered at the release of reset taken at edge %0d after the release, expected edge 4",
-                     first_accept_after_release < release_edge ? -1 : first_accept_after_release - release_edge + 1));
+    if (first_accept_after_release != release_edge + release_length()) begin
+      fail($sformatf("beat offered at the release of reset taken at edge %0d after the release, expected edge %0d",
+                     first_accept_after_release < release_edge ? -1 : first_accept_after_release - release_edge + 1,
+                     release_length() + 1));
     end
   endtask
 
@@ -804,228 +823,233 @@ module chebec_nlm_tb;
     end
   end
 
-  function automatic int stimulus_gap(int mode, int stream);
-    int choice;
-    if (mode == GAP_PACED || mode == GAP_ROW_START) begin
-      return PACED_GAP;
-    end
-    if (mode == GAP_RANDOM) begin
-      choice = random_range(stream, 0, 99);
-      if (choice < 60) begin
+  // stimulus builders
+  class stimulus;
+
+    static function int stimulus_gap(int mode, int stream);
+      int choice;
+      if (mode == GAP_PACED || mode == GAP_ROW_START) begin
+        return PACED_GAP;
+      end
+      if (mode == GAP_RANDOM) begin
+        choice = random_range(stream, 0, 99);
+        if (choice < 60) begin
+          return 0;
+        end
+        if (choice < 90) begin
+          return random_range(stream, 1, 6);
+        end
+        return random_range(stream, 10, 80);
+      end
+      return 0;
+    endfunction
+
+    static function beat_t new_beat(logic [63:0] data, logic [1:0] user, logic last, int gap);
+      beat_t beat;
+      beat.data = data;
+      beat.user = user;
+      beat.last = last;
+      beat.gap = gap;
+      beat.serial = -1;
+      beat.after_serial = -1;
+      beat.after_delay = 0;
+      return beat;
+    endfunction
+
+    static function int push_current(beat_t beat);
+      beat.serial = current_serial;
+      current_serial++;
+      current_beats.push_back(beat);
+      return beat.serial;
+    endfunction
+
+    static function void push_previous(beat_t beat);
+      beat.serial = previous_serial;
+      previous_serial++;
+      previous_beats.push_back(beat);
+    endfunction
+
+    static function logic [63:0] configuration_word(int width, int height, int scale, int temporal);
+      logic [63:0] word;
+      word = {random_next(STREAM_DATA), random_next(STREAM_DATA)};
+      word[9:0] = 10'(width);
+      word[25:16] = 10'(height);
+      word[39:32] = 8'(scale);
+      word[48] = 1'(temporal);
+      return word;
+    endfunction
+
+    // other bits, tlast and tuser[0] of a configuration beat carry noise
+    static function void push_configuration(int width, int height, int scale, int temporal);
+      void'(push_current(new_beat(configuration_word(width, height, scale, temporal),
+                                  {1'b1, 1'(random_next(STREAM_DATA))}, 1'(random_next(STREAM_DATA)),
+                                  stimulus_gap(current_gap_mode, STREAM_DATA))));
+    endfunction
+
+    static function int clamp_pixel(int value);
+      if (value < 0) begin
         return 0;
       end
-      if (choice < 90) begin
-        return random_range(stream, 1, 6);
+      if (value > 1023) begin
+        return 1023;
       end
-      return random_range(stream, 10, 80);
-    end
-    return 0;
-  endfunction
+      return value;
+    endfunction
 
-  function automatic beat_t new_beat(logic [63:0] data, logic [1:0] user, logic last, int gap);
-    beat_t beat;
-    beat.data = data;
-    beat.user = user;
-    beat.last = last;
-    beat.gap = gap;
-    beat.serial = -1;
-    beat.after_serial = -1;
-    beat.after_delay = 0;
-    return beat;
-  endfunction
-
-  function automatic int push_current(beat_t beat);
-    beat.serial = current_serial;
-    current_serial++;
-    current_beats.push_back(beat);
-    return beat.serial;
-  endfunction
-
-  function automatic void push_previous(beat_t beat);
-    beat.serial = previous_serial;
-    previous_serial++;
-    previous_beats.push_back(beat);
-  endfunction
-
-  function automatic logic [63:0] configuration_word(int width, int height, int scale, int temporal);
-    logic [63:0] word;
-    word = {random_next(STREAM_DATA), random_next(STREAM_DATA)};
-    word[9:0] = 10'(width);
-    word[25:16] = 10'(height);
-    word[39:32] = 8'(scale);
-    word[48] = 1'(temporal);
-    return word;
-  endfunction
-
-  // other bits, tlast and tuser[0] of a configuration beat carry noise
-  function automatic void push_configuration(int width, int height, int scale, int temporal);
-    void'(push_current(new_beat(configuration_word(width, height, scale, temporal),
-                                {1'b1, 1'(random_next(STREAM_DATA))}, 1'(random_next(STREAM_DATA)),
-                                stimulus_gap(current_gap_mode, STREAM_DATA))));
-  endfunction
-
-  function automatic int clamp_pixel(int value);
-    if (value < 0) begin
-      return 0;
-    end
-    if (value > 1023) begin
-      return 1023;
-    end
-    return value;
-  endfunction
-
-  function automatic void make_pictures(int width, int rows, int pattern);
-    int amplitude;
-    int level;
-    int block_level[64];
-    int extremes[8];
-    int drift;
-    extremes = '{0, 1, 2, 3, 1020, 1021, 1022, 1023};
-    picture_current.delete();
-    picture_previous.delete();
-    amplitude = random_range(STREAM_DATA, 0, 90);
-    level = random_range(STREAM_DATA, 0, 1023);
-    foreach (block_level[k]) begin
-      block_level[k] = random_range(STREAM_DATA, 40, 900);
-    end
-    for (int row = 0; row < rows; row++) begin
-      for (int column = 0; column < width; column++) begin
-        case (pattern)
-          PATTERN_RANDOM: begin
-            picture_current.push_back(random_range(STREAM_DATA, 0, 1023));
-          end
-          PATTERN_FLAT: begin
-            picture_current.push_back(level);
-          end
-          PATTERN_EXTREME: begin
-            if (random_chance(STREAM_DATA, 70)) begin
-              picture_current.push_back(extremes[random_range(STREAM_DATA, 0, 7)]);
-            end else begin
+    static function void make_pictures(int width, int rows, int pattern);
+      int amplitude;
+      int level;
+      int block_level[64];
+      int extremes[8];
+      int drift;
+      extremes = '{0, 1, 2, 3, 1020, 1021, 1022, 1023};
+      picture_current.delete();
+      picture_previous.delete();
+      amplitude = random_range(STREAM_DATA, 0, 90);
+      level = random_range(STREAM_DATA, 0, 1023);
+      foreach (block_level[k]) begin
+        block_level[k] = random_range(STREAM_DATA, 40, 900);
+      end
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < width; column++) begin
+          case (pattern)
+            PATTERN_RANDOM: begin
               picture_current.push_back(random_range(STREAM_DATA, 0, 1023));
             end
-          end
-          PATTERN_SPECKLE: begin
-            picture_current.push_back(clamp_pixel(block_level[(row / 8 % 8) * 8 + column / 8 % 8] *
-                                                  random_range(STREAM_DATA, 30, 170) / 100));
-          end
-          PATTERN_NOISE: begin
-            picture_current.push_back(clamp_pixel(noise_level + (row + column) * noise_slope / 4 +
-                                                  random_range(STREAM_DATA, -noise_amplitude, noise_amplitude)));
-          end
-          default: begin
-            picture_current.push_back(clamp_pixel(100 + (row * 7 + column * 11) % 700 +
-                                                  random_range(STREAM_DATA, -amplitude, amplitude)));
-          end
-        endcase
-      end
-    end
-    drift = random_range(STREAM_DATA, 0, 40);
-    foreach (picture_current[k]) begin
-      if (pattern == PATTERN_RANDOM || pattern == PATTERN_EXTREME) begin
-        picture_previous.push_back(random_range(STREAM_DATA, 0, 1023));
-      end else begin
-        picture_previous.push_back(clamp_pixel(picture_current[k] + random_range(STREAM_DATA, -drift, drift)));
-      end
-    end
-  endfunction
-
-  // four pixels with noise in the unused container bits
-  function automatic logic [63:0] pack_beat(bit previous, int first);
-    logic [63:0] word;
-    for (int lane = 0; lane < 4; lane++) begin
-      word[16 * lane +: 10] = 10'(previous ? picture_previous[first + lane] : picture_current[first + lane]);
-      word[16 * lane + 10 +: 6] = 6'(random_next(STREAM_DATA));
-    end
-    return word;
-  endfunction
-
-  // beats of rows 0 to rows-1 of a frame; the previous stream follows previous_mode
-  function automatic void push_frame_rows(int width, int rows, bit temporal, int pattern);
-    int beats;
-    int row_beats;
-    int first_serial;
-    int serial;
-    int gap;
-    logic start;
-    logic last;
-    beat_t beat;
-    make_pictures(width, rows, pattern);
-    row_beats = width / 4;
-    beats = rows * row_beats;
-    first_serial = -1;
-    for (int index = 0; index < beats; index++) begin
-      start = (index == 0);
-      last = ((index + 1) % row_beats == 0);
-      if (framing_noise && index > 0) begin
-        start = random_chance(STREAM_DATA, 15);
-        last = random_chance(STREAM_DATA, 30) ? !last : last;
-      end
-      gap = stimulus_gap(current_gap_mode, STREAM_DATA);
-      if (current_gap_mode == GAP_ROW_START && index % row_beats == 0) begin
-        gap = row_start_gaps[0];
-      end else if (current_gap_mode == GAP_ROW_START && index % row_beats == 1) begin
-        gap = row_start_gaps[1];
-      end
-      serial = push_current(new_beat(pack_beat(1'b0, 4 * index), {1'b0, start}, last, gap));
-      if (index == 0) begin
-        first_serial = serial;
-      end
-    end
-    if (!temporal || previous_mode == PREVIOUS_NONE) begin
-      return;
-    end
-    for (int index = 0; index < beats; index++) begin
-      start = (index == 0);
-      last = ((index + 1) % row_beats == 0);
-      if (framing_noise && index > 0) begin
-        start = random_chance(STREAM_DATA, 15);
-        last = random_chance(STREAM_DATA, 30) ? !last : last;
-      end
-      beat = new_beat(pack_beat(1'b1, 4 * index), {1'b0, start}, last,
-                      stimulus_gap(previous_gap_mode, STREAM_DATA));
-      if (previous_mode == PREVIOUS_BEHIND) begin
-        beat.after_serial = first_serial + index;
-        beat.after_delay = BEHIND_DELAY;
-      end else if (previous_mode == PREVIOUS_PACED) begin
-        beat.gap = 0;
-        if (index > 0 && random_chance(STREAM_DATA, 50)) begin
-          beat.after_serial = first_serial + index - 1;
-          beat.after_delay = PACED_GAP + random_range(STREAM_DATA, -6, 6);
-        end else begin
-          beat.after_serial = first_serial + index;
-          beat.after_delay = random_range(STREAM_DATA, 0, 5);
+            PATTERN_FLAT: begin
+              picture_current.push_back(level);
+            end
+            PATTERN_EXTREME: begin
+              if (random_chance(STREAM_DATA, 70)) begin
+                picture_current.push_back(extremes[random_range(STREAM_DATA, 0, 7)]);
+              end else begin
+                picture_current.push_back(random_range(STREAM_DATA, 0, 1023));
+              end
+            end
+            PATTERN_SPECKLE: begin
+              picture_current.push_back(clamp_pixel(block_level[(row / 8 % 8) * 8 + column / 8 % 8] *
+                                                    random_range(STREAM_DATA, 30, 170) / 100));
+            end
+            PATTERN_NOISE: begin
+              picture_current.push_back(clamp_pixel(noise_level + (row + column) * noise_slope / 4 +
+                                                    random_range(STREAM_DATA, -noise_amplitude, noise_amplitude)));
+            end
+            default: begin
+              picture_current.push_back(clamp_pixel(100 + (row * 7 + column * 11) % 700 +
+                                                    random_range(STREAM_DATA, -amplitude, amplitude)));
+            end
+          endcase
         end
       end
-      push_previous(beat);
-    end
-  endfunction
+      drift = random_range(STREAM_DATA, 0, 40);
+      foreach (picture_current[k]) begin
+        if (pattern == PATTERN_RANDOM || pattern == PATTERN_EXTREME) begin
+          picture_previous.push_back(random_range(STREAM_DATA, 0, 1023));
+        end else begin
+          picture_previous.push_back(clamp_pixel(picture_current[k] + random_range(STREAM_DATA, -drift, drift)));
+        end
+      end
+    endfunction
 
-  function automatic void push_frame(int width, int height, bit temporal, int pattern);
-    push_frame_rows(width, height, temporal, pattern);
-  endfunction
+    // four pixels with noise in the unused container bits
+    static function logic [63:0] pack_beat(bit previous, int first);
+      logic [63:0] word;
+      for (int lane = 0; lane < 4; lane++) begin
+        word[16 * lane +: 10] = 10'(previous ? picture_previous[first + lane] : picture_current[first + lane]);
+        word[16 * lane + 10 +: 6] = 6'(random_next(STREAM_DATA));
+      end
+      return word;
+    endfunction
 
-  // a previous frame offered on its own, optionally without its start of frame
-  function automatic void push_previous_only(int width, int height, bit with_start);
-    make_pictures(width, height, PATTERN_TEXTURE);
-    for (int index = 0; index < width * height / 4; index++) begin
-      push_previous(new_beat(pack_beat(1'b1, 4 * index), {1'b0, with_start && index == 0},
-                             (index + 1) % (width / 4) == 0, stimulus_gap(previous_gap_mode, STREAM_DATA)));
-    end
-  endfunction
+    // beats of rows 0 to rows-1 of a frame; the previous stream follows previous_mode
+    static function void push_frame_rows(int width, int rows, bit temporal, int pattern);
+      int beats;
+      int row_beats;
+      int first_serial;
+      int serial;
+      int gap;
+      logic start;
+      logic last;
+      beat_t beat;
+      make_pictures(width, rows, pattern);
+      row_beats = width / 4;
+      beats = rows * row_beats;
+      first_serial = -1;
+      for (int index = 0; index < beats; index++) begin
+        start = (index == 0);
+        last = ((index + 1) % row_beats == 0);
+        if (framing_noise && index > 0) begin
+          start = random_chance(STREAM_DATA, 15);
+          last = random_chance(STREAM_DATA, 30) ? !last : last;
+        end
+        gap = stimulus_gap(current_gap_mode, STREAM_DATA);
+        if (current_gap_mode == GAP_ROW_START && index % row_beats == 0) begin
+          gap = row_start_gaps[0];
+        end else if (current_gap_mode == GAP_ROW_START && index % row_beats == 1) begin
+          gap = row_start_gaps[1];
+        end
+        serial = push_current(new_beat(pack_beat(1'b0, 4 * index), {1'b0, start}, last, gap));
+        if (index == 0) begin
+          first_serial = serial;
+        end
+      end
+      if (!temporal || previous_mode == PREVIOUS_NONE) begin
+        return;
+      end
+      for (int index = 0; index < beats; index++) begin
+        start = (index == 0);
+        last = ((index + 1) % row_beats == 0);
+        if (framing_noise && index > 0) begin
+          start = random_chance(STREAM_DATA, 15);
+          last = random_chance(STREAM_DATA, 30) ? !last : last;
+        end
+        beat = new_beat(pack_beat(1'b1, 4 * index), {1'b0, start}, last,
+                        stimulus_gap(previous_gap_mode, STREAM_DATA));
+        if (previous_mode == PREVIOUS_BEHIND) begin
+          beat.after_serial = first_serial + index;
+          beat.after_delay = BEHIND_DELAY;
+        end else if (previous_mode == PREVIOUS_PACED) begin
+          beat.gap = 0;
+          if (index > 0 && random_chance(STREAM_DATA, 50)) begin
+            beat.after_serial = first_serial + index - 1;
+            beat.after_delay = PACED_GAP + random_range(STREAM_DATA, -6, 6);
+          end else begin
+            beat.after_serial = first_serial + index;
+            beat.after_delay = random_range(STREAM_DATA, 0, 5);
+          end
+        end
+        push_previous(beat);
+      end
+    endfunction
 
-  function automatic void push_stray_current(int count);
-    for (int index = 0; index < count; index++) begin
-      void'(push_current(new_beat({random_next(STREAM_DATA), random_next(STREAM_DATA)}, 2'b00,
-                                  1'(random_next(STREAM_DATA)), 0)));
-    end
-  endfunction
+    static function void push_frame(int width, int height, bit temporal, int pattern);
+      push_frame_rows(width, height, temporal, pattern);
+    endfunction
 
-  function automatic void push_stray_previous(int count);
-    for (int index = 0; index < count; index++) begin
-      push_previous(new_beat({random_next(STREAM_DATA), random_next(STREAM_DATA)}, 2'b00, 1'(random_next(STREAM_DATA)),
-                             0));
-    end
-  endfunction
+    // a previous frame offered on its own, optionally without its start of frame
+    static function void push_previous_only(int width, int height, bit with_start);
+      make_pictures(width, height, PATTERN_TEXTURE);
+      for (int index = 0; index < width * height / 4; index++) begin
+        push_previous(new_beat(pack_beat(1'b1, 4 * index), {1'b0, with_start && index == 0},
+                               (index + 1) % (width / 4) == 0, stimulus_gap(previous_gap_mode, STREAM_DATA)));
+      end
+    endfunction
+
+    static function void push_stray_current(int count);
+      for (int index = 0; index < count; index++) begin
+        void'(push_current(new_beat({random_next(STREAM_DATA), random_next(STREAM_DATA)}, 2'b00,
+                                    1'(random_next(STREAM_DATA)), 0)));
+      end
+    endfunction
+
+    static function void push_stray_previous(int count);
+      for (int index = 0; index < count; index++) begin
+        push_previous(new_beat({random_next(STREAM_DATA), random_next(STREAM_DATA)}, 2'b00,
+                               1'(random_next(STREAM_DATA)), 0));
+      end
+    endfunction
+
+  endclass
 
   function automatic bit all_done();
     if (current_beats.size() > 0 || previous_beats.size() > 0 || current_holding || previous_holding) begin
@@ -1099,9 +1123,9 @@ module chebec_nlm_tb;
     frames = 4;
     width = 64;
     height = 48;
-    push_configuration(width, height, temporal ? 24 : 16, int'(temporal));
+    stimulus::push_configuration(width, height, temporal ? 24 : 16, int'(temporal));
     for (int frame = 0; frame < frames; frame++) begin
-      push_frame(width, height, temporal, frame % 2 == 0 ? PATTERN_TEXTURE : PATTERN_SPECKLE);
+      stimulus::push_frame(width, height, temporal, frame % 2 == 0 ? PATTERN_TEXTURE : PATTERN_SPECKLE);
     end
     wait_done(frames * 5 * width * height + 20000, "throughput frames");
     if (frame_first_output.size() < frames || frame_first_output[frames - 1] < 0) begin
@@ -1122,7 +1146,7 @@ module chebec_nlm_tb;
   endtask
 
   task automatic run_idle();
-    push_configuration(32, 24, 40, 1);
+    stimulus::push_configuration(32, 24, 40, 1);
     step(4000);
     if (frame_state.size() != 0) begin
       fail("a frame started in the idle run");
@@ -1141,8 +1165,9 @@ module chebec_nlm_tb;
     current_gap_mode = GAP_PACED;
     previous_mode = PREVIOUS_PACED;
     for (int frame = 0; frame < 4; frame++) begin
-      push_configuration(widths[frame], heights[frame], random_range(STREAM_DATA, 1, 255), temporals[frame]);
-      push_frame(widths[frame], heights[frame], temporals[frame] != 0, frame == 3 ? PATTERN_EXTREME : PATTERN_TEXTURE);
+      stimulus::push_configuration(widths[frame], heights[frame], random_range(STREAM_DATA, 1, 255), temporals[frame]);
+      stimulus::push_frame(widths[frame], heights[frame], temporals[frame] != 0,
+                           frame == 3 ? PATTERN_EXTREME : PATTERN_TEXTURE);
     end
     wait_done(60000, "latency frames");
     $display("%0d bounded groups measured, worst %0d cycles; worst frame end %0d cycles", latency_groups, worst_latency,
@@ -1160,31 +1185,31 @@ module chebec_nlm_tb;
     current_gap_mode = GAP_ROW_START;
     previous_mode = PREVIOUS_PACED;
     row_start_gaps = '{12, 0};
-    push_configuration(32, 10, 20, 0);
-    push_frame(32, 10, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_configuration(32, 10, 20, 0);
+    stimulus::push_frame(32, 10, 1'b0, PATTERN_TEXTURE);
     row_start_gaps = '{9, 0};
-    push_configuration(32, 10, 20, 1);
-    push_frame(32, 10, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(32, 10, 20, 1);
+    stimulus::push_frame(32, 10, 1'b1, PATTERN_TEXTURE);
     wait_done(60000, "paced rows");
     $display("%0d bounded groups measured, worst %0d cycles", latency_groups, worst_latency);
   endtask
 
   task automatic run_sizes();
-    push_configuration(8, 4, 60, 1);
-    push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
-    push_configuration(512, 4, 16, 0);
-    push_frame(512, 4, 1'b0, PATTERN_SPECKLE);
-    push_configuration(8, 512, 200, 1);
-    push_frame(8, 512, 1'b1, PATTERN_TEXTURE);
-    push_configuration(8, 4, 255, 0);
-    push_frame(8, 4, 1'b0, PATTERN_EXTREME);
+    stimulus::push_configuration(8, 4, 60, 1);
+    stimulus::push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(512, 4, 16, 0);
+    stimulus::push_frame(512, 4, 1'b0, PATTERN_SPECKLE);
+    stimulus::push_configuration(8, 512, 200, 1);
+    stimulus::push_frame(8, 512, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(8, 4, 255, 0);
+    stimulus::push_frame(8, 4, 1'b0, PATTERN_EXTREME);
 
     // strong noise at the smallest scale puts most weights on the interpolated slopes of the table
     noise_level = 800;
     noise_slope = 0;
     noise_amplitude = 250;
-    push_configuration(64, 32, 1, 0);
-    push_frame(64, 32, 1'b0, PATTERN_NOISE);
+    stimulus::push_configuration(64, 32, 1, 0);
+    stimulus::push_frame(64, 32, 1'b0, PATTERN_NOISE);
     wait_done(60000, "size frames");
   endtask
 
@@ -1192,44 +1217,45 @@ module chebec_nlm_tb;
     int position;
 
     // legal settings, then illegal beats that must leave them alone
-    push_configuration(16, 6, 1, 1);
-    push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
-    push_configuration(12, 5, 255, 0);
-    push_configuration(6, 10, 200, 1);
-    push_configuration(516, 5, 200, 1);
-    push_configuration(0, 5, 200, 1);
-    push_configuration(1020, 5, 200, 1);
-    push_configuration(12, 3, 200, 1);
-    push_configuration(12, 513, 200, 1);
-    push_configuration(12, 0, 200, 1);
-    push_configuration(12, 5, 0, 1);
-    push_frame(12, 5, 1'b0, PATTERN_SPECKLE);
+    stimulus::push_configuration(16, 6, 1, 1);
+    stimulus::push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(12, 5, 255, 0);
+    stimulus::push_configuration(6, 10, 200, 1);
+    stimulus::push_configuration(516, 5, 200, 1);
+    stimulus::push_configuration(0, 5, 200, 1);
+    stimulus::push_configuration(1020, 5, 200, 1);
+    stimulus::push_configuration(12, 3, 200, 1);
+    stimulus::push_configuration(12, 513, 200, 1);
+    stimulus::push_configuration(12, 0, 200, 1);
+    stimulus::push_configuration(12, 5, 0, 1);
+    stimulus::push_frame(12, 5, 1'b0, PATTERN_SPECKLE);
 
     // a configuration beat in mid-frame applies to the next frame only
-    push_configuration(20, 7, 40, 1);
-    push_frame(20, 7, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(20, 7, 40, 1);
+    stimulus::push_frame(20, 7, 1'b1, PATTERN_TEXTURE);
     position = current_beats.size() - 17;
-    current_beats.insert(position, new_beat(configuration_word(8, 9, 5, 0), 2'b11, 1'b1, 0));
-    push_frame(8, 9, 1'b0, PATTERN_TEXTURE);
+    current_beats.insert(position, stimulus::new_beat(stimulus::configuration_word(8, 9, 5, 0), 2'b11, 1'b1, 0));
+    stimulus::push_frame(8, 9, 1'b0, PATTERN_TEXTURE);
 
     // configuration and start of frame in adjacent cycles
-    push_configuration(28, 4, 90, 1);
-    push_frame(28, 4, 1'b1, PATTERN_RANDOM);
+    stimulus::push_configuration(28, 4, 90, 1);
+    stimulus::push_frame(28, 4, 1'b1, PATTERN_RANDOM);
 
     // the last legal configuration before the start of frame wins
-    push_configuration(8, 4, 3, 1);
-    push_configuration(24, 8, 130, 1);
-    push_configuration(13, 5, 7, 0);
-    push_configuration(16, 5, 7, 0);
-    push_frame(16, 5, 1'b0, PATTERN_FLAT);
+    stimulus::push_configuration(8, 4, 3, 1);
+    stimulus::push_configuration(24, 8, 130, 1);
+    stimulus::push_configuration(13, 5, 7, 0);
+    stimulus::push_configuration(16, 5, 7, 0);
+    stimulus::push_frame(16, 5, 1'b0, PATTERN_FLAT);
 
     // a configuration beat right after the start of frame waits for the next frame
-    current_beats.insert(current_beats.size() - 19, new_beat(configuration_word(16, 5, 200, 0), 2'b10, 1'b0, 0));
-    push_frame(16, 5, 1'b0, PATTERN_EXTREME);
-    push_configuration(32, 4, 17, 1);
-    push_frame(32, 4, 1'b1, PATTERN_SPECKLE);
-    push_configuration(8, 8, 230, 1);
-    push_frame(8, 8, 1'b1, PATTERN_TEXTURE);
+    current_beats.insert(current_beats.size() - 19,
+                         stimulus::new_beat(stimulus::configuration_word(16, 5, 200, 0), 2'b10, 1'b0, 0));
+    stimulus::push_frame(16, 5, 1'b0, PATTERN_EXTREME);
+    stimulus::push_configuration(32, 4, 17, 1);
+    stimulus::push_frame(32, 4, 1'b1, PATTERN_SPECKLE);
+    stimulus::push_configuration(8, 8, 230, 1);
+    stimulus::push_frame(8, 8, 1'b1, PATTERN_TEXTURE);
     wait_done(40000, "configuration frames");
     print_frames_summary();
     if (ignored_configurations != 9) begin
@@ -1280,8 +1306,8 @@ module chebec_nlm_tb;
       width = 4 * random_range(STREAM_DATA, 2, 12);
       height = random_range(STREAM_DATA, 4, 14);
       temporal = (random_range(STREAM_DATA, 0, 2) != 0) ? 1 : 0;
-      push_configuration(width, height, random_range(STREAM_DATA, 1, 255), temporal);
-      push_frame(width, height, temporal != 0, random_range(STREAM_DATA, 0, PATTERNS - 1));
+      stimulus::push_configuration(width, height, random_range(STREAM_DATA, 1, 255), temporal);
+      stimulus::push_frame(width, height, temporal != 0, random_range(STREAM_DATA, 0, PATTERNS - 1));
     end
     overlap_stall_request = 1'b0;
     fork
@@ -1297,14 +1323,14 @@ module chebec_nlm_tb;
   task automatic run_reset();
     int frame;
     // reset of minimum length in mid-frame, then beats offered at the release
-    push_configuration(16, 8, 20, 1);
-    push_frame(16, 8, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(16, 8, 20, 1);
+    stimulus::push_frame(16, 8, 1'b1, PATTERN_TEXTURE);
     while (current_data.size() < 12) begin
       step(1);
     end
     request_reset(4);
-    push_configuration(12, 6, 50, 1);
-    push_frame(12, 6, 1'b1, PATTERN_SPECKLE);
+    stimulus::push_configuration(12, 6, 50, 1);
+    stimulus::push_frame(12, 6, 1'b1, PATTERN_SPECKLE);
     wait_release();
     check_first_accept();
     wait_done(20000, "frame after the mid-frame reset");
@@ -1312,7 +1338,7 @@ module chebec_nlm_tb;
     // default settings after reset, then reset while the output is stalled
     request_reset(4);
     frame = frame_state.size();
-    push_frame_rows(DEFAULT_WIDTH, 5, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_frame_rows(DEFAULT_WIDTH, 5, 1'b0, PATTERN_TEXTURE);
     wait_release();
     check_first_accept();
     for (int waited = 0; waited < 30000 && (frame_output_pixels.size() <= frame || frame_output_pixels[frame] < 2 * DEFAULT_WIDTH);
@@ -1326,53 +1352,68 @@ module chebec_nlm_tb;
       fail("bench lost the default settings");
     end
     ready_mode = READY_LOW;
-    push_frame_rows(DEFAULT_WIDTH, 2, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_frame_rows(DEFAULT_WIDTH, 2, 1'b0, PATTERN_TEXTURE);
     step(1200);
     if (m_out_tvalid !== 1'b1) begin
       fail("no output beat waiting before the reset in the output stall");
     end
     request_reset(4);
     ready_mode = READY_HIGH;
-    push_configuration(8, 6, 9, 1);
-    push_frame(8, 6, 1'b1, PATTERN_EXTREME);
+    stimulus::push_configuration(8, 6, 9, 1);
+    stimulus::push_frame(8, 6, 1'b1, PATTERN_EXTREME);
     wait_release();
     check_first_accept();
     wait_done(20000, "frame after the reset in the output stall");
+
+    // scan shift inside a reset in test mode, whose release is not synchronized
+    // scan_en opens every clock gate, so registers without a reset load whatever is at their inputs.
+    test_mode_wanted = 1'b1;
+    scan_en_wanted = 1'b1;
+    request_reset(8);
+    step(5);
+    scan_en_wanted = 1'b0;
+    stimulus::push_configuration(8, 4, 70, 1);
+    stimulus::push_frame(8, 4, 1'b1, PATTERN_SPECKLE);
+    wait_release();
+    check_first_accept();
+    wait_done(20000, "frame after the reset in test mode");
+    test_mode_wanted = 1'b0;
     print_frames_summary();
   endtask
 
   task automatic run_framing();
     framing_noise = 1'b1;
-    push_configuration(16, 6, 30, 1);
-    push_stray_current(3);
-    push_stray_previous(2);
-    push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
-    push_stray_current(2);
+    stimulus::push_configuration(16, 6, 30, 1);
+    stimulus::push_stray_current(3);
+    stimulus::push_stray_previous(2);
+    stimulus::push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_stray_current(2);
 
     // the previous frame arrives first without its start of frame
-    push_configuration(12, 4, 70, 1);
+    stimulus::push_configuration(12, 4, 70, 1);
     previous_mode = PREVIOUS_NONE;
-    push_frame(12, 4, 1'b1, PATTERN_SPECKLE);
-    push_previous_only(12, 4, 1'b0);
+    stimulus::push_frame(12, 4, 1'b1, PATTERN_SPECKLE);
+    stimulus::push_previous_only(12, 4, 1'b0);
     previous_mode = PREVIOUS_FREE;
-    make_pictures(12, 4, PATTERN_SPECKLE);
+    stimulus::make_pictures(12, 4, PATTERN_SPECKLE);
     for (int index = 0; index < 12; index++) begin
-      push_previous(new_beat(pack_beat(1'b1, 4 * index), {1'b0, index == 0 || random_chance(STREAM_DATA, 20)},
-                             random_chance(STREAM_DATA, 50), 0));
+      stimulus::push_previous(stimulus::new_beat(stimulus::pack_beat(1'b1, 4 * index),
+                                                 {1'b0, index == 0 || random_chance(STREAM_DATA, 20)},
+                                                 random_chance(STREAM_DATA, 50), 0));
     end
-    push_configuration(8, 5, 11, 0);
-    push_frame(8, 5, 1'b0, PATTERN_TEXTURE);
-    push_stray_current(1);
+    stimulus::push_configuration(8, 5, 11, 0);
+    stimulus::push_frame(8, 5, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_stray_current(1);
 
     // six beats of an 8x4 frame, then a new frame whose first two beats end the old one
     framing_noise = 1'b0;
-    push_configuration(8, 4, 77, 0);
-    push_frame_rows(8, 3, 1'b0, PATTERN_TEXTURE);
-    push_frame(8, 4, 1'b0, PATTERN_RANDOM);
-    push_frame(8, 4, 1'b0, PATTERN_SPECKLE);
+    stimulus::push_configuration(8, 4, 77, 0);
+    stimulus::push_frame_rows(8, 3, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_frame(8, 4, 1'b0, PATTERN_RANDOM);
+    stimulus::push_frame(8, 4, 1'b0, PATTERN_SPECKLE);
     framing_noise = 1'b1;
-    push_configuration(20, 6, 150, 1);
-    push_frame(20, 6, 1'b1, PATTERN_EXTREME);
+    stimulus::push_configuration(20, 6, 150, 1);
+    stimulus::push_frame(20, 6, 1'b1, PATTERN_EXTREME);
     wait_done(40000, "framing frames");
     print_frames_summary();
     if (discarded_current != 12 || discarded_previous != 14) begin
@@ -1384,29 +1425,29 @@ module chebec_nlm_tb;
   task automatic run_previous();
     int frame;
     // previous stream offered long before the frame starts
-    push_previous_only(16, 6, 1'b1);
+    stimulus::push_previous_only(16, 6, 1'b1);
     step(200);
     previous_mode = PREVIOUS_NONE;
-    push_configuration(16, 6, 45, 1);
-    push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(16, 6, 45, 1);
+    stimulus::push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
     wait_done(20000, "early previous stream");
 
     // one beat behind, a spatial frame, then temporal at another size with its stream offered during the spatial frame
     previous_mode = PREVIOUS_BEHIND;
-    push_configuration(16, 8, 60, 1);
-    push_frame(16, 8, 1'b1, PATTERN_SPECKLE);
+    stimulus::push_configuration(16, 8, 60, 1);
+    stimulus::push_frame(16, 8, 1'b1, PATTERN_SPECKLE);
     previous_mode = PREVIOUS_FREE;
-    push_configuration(12, 6, 33, 0);
-    push_frame(12, 6, 1'b0, PATTERN_TEXTURE);
-    push_configuration(20, 5, 99, 1);
-    push_frame(20, 5, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(12, 6, 33, 0);
+    stimulus::push_frame(12, 6, 1'b0, PATTERN_TEXTURE);
+    stimulus::push_configuration(20, 5, 99, 1);
+    stimulus::push_frame(20, 5, 1'b1, PATTERN_TEXTURE);
     wait_done(30000, "late previous stream");
 
     // no previous stream: the block stalls, then reset
     previous_mode = PREVIOUS_NONE;
     frame = frame_state.size();
-    push_configuration(16, 32, 20, 1);
-    push_frame(16, 32, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(16, 32, 20, 1);
+    stimulus::push_frame(16, 32, 1'b1, PATTERN_TEXTURE);
     last_current_ready = cycle;
     for (int waited = 0; waited < 8000 && cycle - last_current_ready < 500; waited++) begin
       step(1);
@@ -1424,24 +1465,24 @@ module chebec_nlm_tb;
     end
     request_reset(4);
     previous_mode = PREVIOUS_FREE;
-    push_configuration(8, 6, 140, 1);
-    push_frame(8, 6, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(8, 6, 140, 1);
+    stimulus::push_frame(8, 6, 1'b1, PATTERN_TEXTURE);
     wait_release();
     wait_done(20000, "frame after the stall");
 
     // more spatial frames in a row than the previous-frame queue holds, then temporal ones with an early stream
-    push_configuration(8, 4, 35, 0);
+    stimulus::push_configuration(8, 4, 35, 0);
     for (int count = 0; count < 6; count++) begin
-      push_frame(8, 4, 1'b0, count % 2 == 0 ? PATTERN_TEXTURE : PATTERN_RANDOM);
+      stimulus::push_frame(8, 4, 1'b0, count % 2 == 0 ? PATTERN_TEXTURE : PATTERN_RANDOM);
     end
-    push_configuration(12, 4, 80, 1);
-    push_frame(12, 4, 1'b1, PATTERN_SPECKLE);
-    push_configuration(8, 5, 25, 0);
+    stimulus::push_configuration(12, 4, 80, 1);
+    stimulus::push_frame(12, 4, 1'b1, PATTERN_SPECKLE);
+    stimulus::push_configuration(8, 5, 25, 0);
     for (int count = 0; count < 5; count++) begin
-      push_frame(8, 5, 1'b0, PATTERN_TEXTURE);
+      stimulus::push_frame(8, 5, 1'b0, PATTERN_TEXTURE);
     end
-    push_configuration(8, 4, 12, 1);
-    push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
+    stimulus::push_configuration(8, 4, 12, 1);
+    stimulus::push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
     wait_done(20000, "spatial frames between temporal ones");
     print_frames_summary();
   endtask
@@ -1467,7 +1508,9 @@ module chebec_nlm_tb;
     rst_n = 1'b0;
     reset_countdown = 8;
     test_mode = 1'b0;
+    test_mode_wanted = 1'b0;
     scan_en = 1'b0;
+    scan_en_wanted = 1'b0;
     scan_in = 8'h00;
     s_cur_tvalid = 1'b0;
     s_cur_tdata = '0;
