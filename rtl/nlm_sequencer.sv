@@ -200,7 +200,8 @@ module nlm_sequencer
   logic first_temporal;
   advance_t first_advance;
   advance_t first_advance_temporal;
-  issue_t first_issue;
+  // one copy of the issued cycle for each window, as each drives the wide selects of its window
+  issue_t [1:0] first_issue;
   logic second_valid;
   logic second_temporal;
   logic [SCALE_BITS-1:0] second_scale;
@@ -694,19 +695,19 @@ module nlm_sequencer
 
   always_ff @(posedge clk) begin
     if (issue_any) begin
-      first_issue <= issue;
+      first_issue <= {issue, issue};
     end
     if (first_valid) begin
-      second_scale <= first_issue.scale;
-      second_tag <= first_issue.tag;
+      second_scale <= first_issue[0].scale;
+      second_tag <= first_issue[0].tag;
     end
   end
 
   always_comb begin
-    command[0] = '{valid: first_valid, late: first_issue.late, cycle: first_issue.cycle,
-                   late_column: first_issue.late_column, advance: first_advance};
-    command[1] = '{valid: first_temporal, late: first_issue.late, cycle: first_issue.cycle,
-                   late_column: first_issue.late_column, advance: first_advance_temporal};
+    command[0] = '{valid: first_valid, late: first_issue[0].late, cycle: first_issue[0].cycle,
+                   late_column: first_issue[0].late_column, advance: first_advance};
+    command[1] = '{valid: first_temporal, late: first_issue[1].late, cycle: first_issue[1].cycle,
+                   late_column: first_issue[1].late_column, advance: first_advance_temporal};
   end
 
   assign issue_valid = {second_temporal, second_valid};
