@@ -42,8 +42,9 @@ close $copy
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $synth_sdc
 
 # build and write
-synthesize
+synthesize -stages $out_dir/hints
 report_results
 report_cell_usage -flat
 write_register_record -flat $out_dir/registers.tsv
 write_netlist -flat -paths $out_dir/$::env(TOP).v
+write_hints $out_dir/hints

@@ -33,3 +33,6 @@ LAYOUT_CHECK_RUN = klayout -zz -r
 
 # checks of the routed block by the router's own commands
 export ROUTE_CHECKS := tools/route_checks.tcl
+
+# resizer settings that are the router's own
+export REPAIR_OPTIONS := tools/repair_options.tcl
