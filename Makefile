@@ -4,10 +4,14 @@ THREADS ?= 4
 FLOW_OVERRIDES ?=
 
 include tools/tools.mk
+include tools/checks.mk
 
 # kit views, as the sign-off command reads them
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export PDK_ROOT ?= /opt/pdk
+# extraction rules of the kit, which the sign-off command reads too
+export EXT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -31,8 +35,8 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 PLACED_DEF := $(BUILD)/$(DESIGN).placed.def
-KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB)
-FLOW_COMMON := flow/load.tcl flow/regions.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB) $(EXT_RULES)
+FLOW_COMMON := flow/load.tcl flow/regions.tcl $(REPAIR_OPTIONS) flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
 
 .PHONY: all synth floorplan place check early function model-check equiv ci clean FORCE
 all: place check
@@ -53,7 +57,7 @@ $(eval $(call content_sum,pins,$(BUILD)/2_scan.odb flow/pins.tcl flow/west_pins.
 $(eval $(call content_sum,power_grid,$(BUILD)/3_pins.odb flow/power_grid.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,detail_place,$(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl $(FLOW_COMMON)))
+$(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl flow/channel_mouths.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt flow/pictures.tcl flow/settings.tcl))
 
 # synthesis
@@ -111,14 +115,14 @@ model-check:
 	$(SIM_RUN) $(MODEL_CHECK_FILES) --top nlm_model_check +cases=tests/cases
 
 # equivalence of the last netlist of the flow with the RTL
-# EQUIV_FROM=routed takes the database of the final stage once the flow writes it.
-EQUIV_FROM ?= placed
+# EQUIV_FROM=routed takes the database that the final views are written from.
+EQUIV_FROM ?= routed
 EQUIV_DB_placed := $(BUILD)/6_detail_place.odb
-EQUIV_DB_routed := $(BUILD)/final/$(DESIGN).odb
+EQUIV_DB_routed := $(BUILD)/10_eco.odb
 EQUIV_DB := $(EQUIV_DB_$(EQUIV_FROM))
 EQUIV_DIR := build/equiv
 EQUIV_NETLIST := $(EQUIV_DIR)/$(DESIGN).$(EQUIV_FROM).v
-EQUIV_WALL ?= 1800
+EQUIV_WALL ?= 900
 
 $(EQUIV_NETLIST): $(EQUIV_DB) flow/write_netlist.tcl
 	@mkdir -p $(EQUIV_DIR)
@@ -126,10 +130,10 @@ $(EQUIV_NETLIST): $(EQUIV_DB) flow/write_netlist.tcl
 	  || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
 
 equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
-	EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
+	EQUIV_SYNTH=$(NETLIST) EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
 
 # what CI runs, in order; the last line counts the steps
-CI_STEPS := model-check function synth place check early route-check
+CI_STEPS := model-check function synth place check early route-check equiv
 ci:
 	@for step in $(CI_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -147,12 +151,13 @@ export SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 export LAYER_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 FINAL := $(BUILD)/final
 GUIDE := $(BUILD)/8_global_route.guide
-ROUTE_COMMON := flow/load_corners.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
+ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
 
 $(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
-$(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl $(ROUTE_COMMON)))
+$(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
-$(eval $(call content_sum,final,$(BUILD)/9_detail_route.odb flow/final.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON)))
+$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
+$(eval $(call content_sum,final,$(BUILD)/10_eco.odb flow/final.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON)))
 
 define route_stage
 $(BUILD)/$(1): $(BUILD)/sums/$(2).sum
@@ -165,14 +170,15 @@ endef
 $(eval $(call route_stage,7_clock_tree.odb,clock_tree,$(BUILD)/6_detail_place.odb))
 $(eval $(call route_stage,8_global_route.odb,global_route,$(BUILD)/7_clock_tree.odb))
 $(eval $(call route_stage,9_detail_route.odb,detail_route,$(BUILD)/8_global_route.odb))
+$(eval $(call route_stage,10_eco.odb,eco,$(BUILD)/9_detail_route.odb))
 
 # final DEF, netlist, GDS, timing by mode, clock report and picture
 $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
-	DB_IN=$(BUILD)/9_detail_route.odb FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(BUILD)/10_eco.odb FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 	for mode in func shift; do \
-	  DB_IN=$(BUILD)/9_detail_route.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
+	  DB_IN=$(BUILD)/10_eco.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
 	    $(PNR_RUN) -log $(LOGS)/timing_$$mode.log flow/timing_report.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/timing_$$mode.log; exit 1; }; \
 	done
 	DEF=$(FINAL)/chebec_nlm.def GDS=$(FINAL)/chebec_nlm.gds $(GDS_RUN) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
@@ -181,12 +187,12 @@ $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@cat $(REPORTS)/final_timing_func.txt $(REPORTS)/final_timing_shift.txt
 
 # clock insertion delay and skew at each corner
-clock-report: $(BUILD)/9_detail_route.odb
-	DB_IN=$(BUILD)/9_detail_route.odb SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+clock-report: $(BUILD)/10_eco.odb
+	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
 
 clock: $(BUILD)/7_clock_tree.odb
-route: $(BUILD)/9_detail_route.odb
+route: $(BUILD)/10_eco.odb
 final: $(FINAL)/chebec_nlm.def clock-report
 .PHONY: clock route final clock-report
 
@@ -272,10 +278,10 @@ checks: reset-sim scan-sim gated topmetal2 power
 
 # routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
 # An SDC object that matches nothing is only warned of, so the log is read for it.
-route-check: $(BUILD)/9_detail_route.odb
+route-check: $(BUILD)/10_eco.odb
 	@for mode in func shift; do \
 	  log=$(LOGS)/route_check_$$mode.log; \
-	  DB_IN=$(BUILD)/9_detail_route.odb SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
+	  DB_IN=$(BUILD)/10_eco.odb SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
 	    $(PNR_RUN) -log $$log scripts/route_check.tcl > /dev/null 2>&1; status=$$?; \
 	  echo "mode $$mode"; grep -E "^(PASS|FAIL)" $$log; \
 	  unmatched=$$(grep -cE "STA-0(363|366|473)|not found" $$log); \
@@ -283,3 +289,13 @@ route-check: $(BUILD)/9_detail_route.odb
 	  [ $$status -eq 0 ] && [ $$unmatched -eq 0 ] && grep -q "^PASS: " $$log || exit 1; \
 	done
 .PHONY: route-check
+
+# the whole sign-off: every layout stage to GDS, the project's own checks, then the sign-off command
+signoff: $(FINAL_DEF)
+	@status=0; \
+	for step in clock-report route-check checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	exit $$status
+.PHONY: signoff

@@ -187,7 +187,7 @@ set strips {}
 foreach pin $sram_clock_pins {
   dict lappend strips [expr {[lindex [$pin getAvgXY] 2] > [[$block getCoreArea] yCenter] ? "north" : "south"}] $pin
 }
-set wanted [expr {$mean - $sram_clock_lead - 0.1}]
+set wanted [expr {$mean - $sram_clock_aim - 0.1}]
 foreach side [dict keys $strips] {
   set pins [dict get $strips $side]
   set nets [tree_nets $clock_net]
@@ -222,7 +222,7 @@ foreach side [dict keys $strips] {
     remove_branch $first
     lassign [build_branch [lindex $candidate 0] $pins] first
     estimate_parasitics -placement
-    if {[sram_arrival $pins] <= $mean - $sram_clock_lead} {
+    if {[sram_arrival $pins] <= $mean - $sram_clock_aim} {
       set best [lindex $candidate 0]
       break
     }
@@ -245,9 +245,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_summary clock_tree $::env(REPORTS)/clock_tree_before_repair.txt
 
-# repair at both corners
-repair_design
-repair_timing -setup -skip_remap
+# repair at both corners, the test controls' nets included
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_remap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

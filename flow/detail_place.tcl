@@ -2,9 +2,12 @@ source flow/load.tcl
 estimate_parasitics -placement
 
 # port buffers and electrical repair
-# scan_en is under case analysis in this mode and would keep its whole fan-out without -case_ports.
+# The test controls are held by case analysis in this mode, and their nets would keep all their loads, so the
+# case is lifted while the design rules are repaired.
 buffer_ports
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair on placement wires
 # The reset tree and the long wires to the strips are only timed once placed, so they are repaired here ahead of

@@ -21,6 +21,6 @@ source $::env(ROUTE_CHECKS)
 write_db $::env(DB_OUT)
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
 timing_summary detail_route $::env(REPORTS)/detail_route_timing.txt
 report_design_area

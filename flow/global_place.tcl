@@ -95,6 +95,15 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 set band [dbu $scan_band]
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
@@ -113,10 +122,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set forward [expr {!$forward}]
     }
   }
-  # no chain ends on a synchronizer's first stage
-  if {[string match *reset_sync* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  # each chain ends on a reset flip-flop, so that scan_out is known after reset in operation, and never on a
+  # synchronizer stage
+  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+    set inst [lindex $order $position]
+    if {[has_reset $inst] && ![string match *reset_sync* [$inst getName]]} break
   }
+  if {$position < 0} { error "chain $chain holds no reset flip-flop" }
+  set order [concat [lreplace $order $position $position] [list $inst]]
   lappend chains $order
 }
 

@@ -7,6 +7,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose
 
+# congestion at the channel mouths
+source flow/channel_mouths.tcl
+channel_mouths $::env(GUIDE) $::env(REPORTS)/global_route_congestion.rpt $::env(REPORTS)/channel_mouths_global_route.txt
+
 # antenna repair
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
@@ -14,8 +18,8 @@ check_placement
 # timing on global routes
 estimate_parasitics -global_routing
 timing_summary global_route $::env(REPORTS)/global_route_before_repair.txt
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -setup -skip_remap
+if {[sta::worst_slack_cmd max] < $setup_margin || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -setup -skip_remap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt

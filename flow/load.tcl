@@ -27,3 +27,6 @@ set dbu [$block getDefUnits]
 proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 file mkdir $::env(REPORTS)
+
+# repair settings of the tool
+source $::env(REPAIR_OPTIONS)

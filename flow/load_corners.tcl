@@ -39,3 +39,6 @@ proc timing_summary {stage file} {
   close $out
   puts [exec cat $file]
 }
+
+# repair settings of the tool
+source $::env(REPAIR_OPTIONS)

@@ -78,9 +78,13 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.25
 set sram_clock_lead 0.3
+# the branch aims past the lead that the read path needs, for the timer that sign-off uses
+set sram_clock_aim 0.5
 set sram_branch_buffer sg13g2_buf_8
 set sram_branch_step 250.0
 set hold_margin 0.1
+# the router timer reads up to 0.3 ns better than extracted wires on long nets
+set setup_margin 0.15
 
 # global route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -90,6 +94,14 @@ set antenna_margin 10
 # detailed route and final views
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_time_limit 3600
+
+# repair on extracted wires
+# The sign-off timer read slews up to 10% higher on long nets behind weak cells, and slack up to 0.38 ns lower,
+# so slews are held well under the library's limit and setup gets a margin.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.05
+set repair_slew_margin 70
+set repair_cap_margin 50
 
 # checks
 set repair_allowance 0.06

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 
 # timing of one mode on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
 set mode $::env(MODE)
 set out [open $::env(REPORTS)/final_timing_$mode.txt w]
 foreach corner {slow fast} {

@@ -64,3 +64,25 @@ overflowing gcell edges. Area is the die.
      - n/a
      - n/a
      - :doc:`r03_bench_bringup`
+   * - r04
+     - RTL after 14500a1, uncommitted
+     - global route
+     - 124,861
+     - -0.281
+     - -27.54
+     - +0.084 (slow), +0.032 (fast)
+     - 1,973 tracks
+     - not routed
+     - 4.912
+     - :doc:`r04_clock_tree_global_route`
+   * - r05
+     - f9f060b
+     - detailed route, GDS
+     - 124,777 (synthesis)
+     - +0.071
+     - 0
+     - +0.029 (slow), +0.023 (fast)
+     - 66 tracks
+     - 0
+     - 4.912
+     - :doc:`r05_regions_and_tree`

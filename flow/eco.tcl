@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
+timing_summary eco_before $::env(REPORTS)/eco_before.txt
+
+# repair of the routed block
+# The router timer on global routes misses some long nets, so the last misses are repaired here on extracted
+# wires, and only the nets that the repair touches are routed again.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_remap -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+set top_layer [lindex [split $route_layers -] end]
+set bottom_layer [lindex [split $route_layers -] 0]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $::env(REPORTS)/eco_drc.rpt -droute_time_limit $route_time_limit
+filler_placement $fill_cells
+global_connect
+check_placement
+source $::env(ROUTE_CHECKS)
+write_db $::env(DB_OUT)
+
+extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
+timing_summary eco $::env(REPORTS)/eco_summary.txt
+report_design_area
