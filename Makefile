@@ -219,8 +219,8 @@ GATE_SIM = $(SIM_RUN) $(SIM_GATE_OPTIONS) $(SIM_GATE_TIMESCALE) $(SIM_THREADS) $
 $(PLACED_NETLIST): $(BUILD)/6_detail_place.odb
 	DB_IN=$< NETLIST_OUT=$@ $(CHECK_PNR_RUN) scripts/write_netlist.tcl > /dev/null
 
-# reset from X at the minimum length, RTL and synthesized netlist
-reset-sim: $(CHECK_SYNTH_NETLIST)
+# reset from X at the minimum length: RTL, synthesized netlist and the layout's netlist
+reset-sim: $(CHECK_SYNTH_NETLIST) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	$(SIM_RUN) +define+FUNCTIONAL -Irtl $(RTL_FILES) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
 	  --top chebec_nlm_reset_tb $(SIM_THREADS) $(CHECK_THREADS) > $(CHECK_DIR)/reset_rtl.log 2>&1; \
@@ -228,8 +228,11 @@ reset-sim: $(CHECK_SYNTH_NETLIST)
 	$(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
 	  --top chebec_nlm_reset_tb > $(CHECK_DIR)/reset_netlist.log 2>&1; \
 	  netlist=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_netlist.log | sed "s/^/netlist: /"; \
+	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
+	  --top chebec_nlm_reset_tb > $(CHECK_DIR)/reset_layout.log 2>&1; \
+	  layout=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_layout.log | sed "s/^/layout: /"; \
 	grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_rtl.log && grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_netlist.log && \
-	  [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+	  grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_layout.log && [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ] && [ $$layout -eq 0 ]
 
 # scan shift through every chain, lengths traced in the layout
 scan-sim: $(CHECK_DEF) $(CHECK_NETLIST)

@@ -122,11 +122,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set forward [expr {!$forward}]
     }
   }
-  # each chain ends on a reset flip-flop, so that scan_out is known after reset in operation, and never on a
-  # synchronizer stage
-  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-    set inst [lindex $order $position]
-    if {[has_reset $inst] && ![string match *reset_sync* [$inst getName]]} break
+  # each chain ends on a reset valid bit of a pipeline, so that scan_out is known after reset in operation, and
+  # never on a synchronizer stage
+  # Other reset registers can load unknown data from registers without reset, as the read enable of a line buffer
+  # did in the netlist simulation.
+  set position -1
+  foreach pattern {*.valid* *} {
+    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+      set inst [lindex $order $position]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[has_reset $inst] && [string match $pattern $name] && ![string match *reset_sync* $name]} break
+    }
+    if {$position >= 0} break
   }
   if {$position < 0} { error "chain $chain holds no reset flip-flop" }
   set order [concat [lreplace $order $position $position] [list $inst]]
