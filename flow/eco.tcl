@@ -13,7 +13,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The read paths of the macros are bound by their access time, and repair stops once it cannot better the worst
+# path, so they are set aside while the rest is repaired.
+set macro_reads [get_cells -hierarchical *u_sram.u_macro]
+set_false_path -from $macro_reads
 repair_timing -setup -skip_remap -setup_margin $eco_setup_margin
+unset_path_exceptions -from $macro_reads
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
