@@ -105,9 +105,9 @@ check: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
-# the bench on the RTL, with mutants
+# the bench on the RTL, with coverage (kept in CI from RTL freeze on) and mutants
 function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the model against the cases typed from the specification and the generated weight table
 MODEL_CHECK_FILES := -Irtl rtl/nlm_pkg.sv model/nlm_model_pkg.sv rtl/nlm_weight_table.sv tests/nlm_model_check.sv
