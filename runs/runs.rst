@@ -86,3 +86,25 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r05_regions_and_tree`
+   * - r06
+     - 48643cf to 5bebcbd
+     - routed, sign-off slack only
+     - 125,039 (synthesis)
+     - -0.300 to +0.036 (sign-off)
+     - 0 at the end
+     - +0.057 (sign-off)
+     - 44 tracks
+     - 0
+     - 4.912
+     - :doc:`r06_timing_closure`
+   * - r07
+     - 5bebcbd
+     - GDS, whole sign-off
+     - 125,039 (synthesis)
+     - +0.036 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 44 tracks
+     - 0
+     - 4.912
+     - :doc:`r07_signoff`
