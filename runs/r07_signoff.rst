@@ -8,9 +8,10 @@ idle. An earlier whole run at ``-j 8`` beside a layout run was ended by the
 machine's memory limit, and one more was stopped because a check target
 rebuilt the layout under it; neither has a verdict.
 
-Every check but ``drc`` passed; ``drc``, with the kit's extra rules, was still
-running two hours after the start, with one rule group left, when this record
-was written. Excerpt of the report:
+The verdict is SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels,
+faults and record had nothing to judge. The run took 2 h 36 min, most of it
+in ``drc`` with the kit's extra rules (8,924 s). ``runs/signoff.csv`` was
+written by this run's ``--record``. Excerpt of the report:
 
 .. code-block:: none
 
@@ -27,6 +28,8 @@ was written. Excerpt of the report:
    PASS  routing      6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS chebec_nlm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Timing at sign-off, worst over both modes (``func`` at 160 MHz, ``shift`` at
 25 MHz) and the slow, typical and fast corners: setup +0.036 ns, hold
