@@ -60,10 +60,10 @@ max = 5.0
 
 # input beat to output beat, lanes free, no back-pressure
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 46
 
-# outline within 5 mm2
+# outline fixed at RTL freeze: 1942.56 x 2528.82 um, 1.3:1, 62% starting utilization, within 5 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 5000000
+max = 4912400
