@@ -36,3 +36,7 @@ export ROUTE_CHECKS := tools/route_checks.tcl
 
 # resizer settings that are the router's own
 export REPAIR_OPTIONS := tools/repair_options.tcl
+
+# parasitics of the routed block, by the extraction that sign-off runs, in OpenROAD without a display
+EXTRACT_TOOL := openroad
+EXTRACT_RUN = $(EXTRACT_TOOL) -no_init -no_splash -threads 1 -exit
