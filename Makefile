@@ -146,6 +146,8 @@ clean:
 # clock tree, routing and final views
 export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_FAST_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 export SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 export LAYER_TECH := $(PLATFORM_DIR)/sg13g2.lyt
@@ -156,8 +158,8 @@ ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl constr
 $(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
-$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
-$(eval $(call content_sum,final,$(BUILD)/10_eco.odb flow/final.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON)))
+$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
+$(eval $(call content_sum,final,$(BUILD)/10_eco.odb flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
 
 define route_stage
 $(BUILD)/$(1): $(BUILD)/sums/$(2).sum
@@ -170,25 +172,40 @@ endef
 $(eval $(call route_stage,7_clock_tree.odb,clock_tree,$(BUILD)/6_detail_place.odb))
 $(eval $(call route_stage,8_global_route.odb,global_route,$(BUILD)/7_clock_tree.odb))
 $(eval $(call route_stage,9_detail_route.odb,detail_route,$(BUILD)/8_global_route.odb))
-$(eval $(call route_stage,10_eco.odb,eco,$(BUILD)/9_detail_route.odb))
 
-# final DEF, netlist, GDS, timing by mode, clock report and picture
+# repair on the routed wires, extracted as sign-off extracts them
+ROUTED_SPEF := $(BUILD)/parasitics_routed
+$(BUILD)/10_eco.odb: $(BUILD)/sums/eco.sum
+	@mkdir -p $(LOGS) $(REPORTS) $(ROUTED_SPEF)
+	DEF=$(BUILD)/9_detail_route.def SPEF_DIR=$(ROUTED_SPEF) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 \
+	  || (tail -30 $(LOGS)/extract_routed.log; exit 1)
+	DB_IN=$(BUILD)/9_detail_route.odb DB_OUT=$@ SPEF_DIR=$(ROUTED_SPEF) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	  $(PNR_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
+	@cat $(REPORTS)/eco_summary.txt 2>/dev/null || true
+
+# final DEF, netlists, parasitics, GDS, timing by mode and corner, and picture
+RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
 	DB_IN=$(BUILD)/10_eco.odb FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
+	DEF=$(FINAL)/chebec_nlm.def SPEF_DIR=$(FINAL) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_final.log 2>&1 \
+	  || (tail -30 $(LOGS)/extract_final.log; exit 1)
 	for mode in func shift; do \
-	  DB_IN=$(BUILD)/10_eco.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
-	    $(PNR_RUN) -log $(LOGS)/timing_$$mode.log flow/timing_report.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/timing_$$mode.log; exit 1; }; \
+	  for corner in $(RC_CORNERS); do \
+	    DB_IN=$(BUILD)/10_eco.odb MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	      $(PNR_RUN) -log $(LOGS)/timing_$${mode}_$$corner.log flow/timing_report.tcl > /dev/null 2>&1 \
+	      || { tail -30 $(LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	DEF=$(FINAL)/chebec_nlm.def GDS=$(FINAL)/chebec_nlm.gds $(GDS_RUN) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
 	@mkdir -p -m 700 $(BUILD)/view
 	DEF=$(FINAL)/chebec_nlm.def REPORTS=$(REPORTS) $(VIEW_RUN) flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1 || (tail -30 $(LOGS)/routed_picture.log; exit 1)
-	@cat $(REPORTS)/final_timing_func.txt $(REPORTS)/final_timing_shift.txt
+	@cat $(foreach mode,func shift,$(foreach corner,$(RC_CORNERS),$(REPORTS)/final_timing_$(mode)_$(corner).txt))
 
 # clock insertion delay and skew at each corner
-clock-report: $(BUILD)/10_eco.odb
-	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+clock-report: $(FINAL)/chebec_nlm.def
+	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
 
 clock: $(BUILD)/7_clock_tree.odb
@@ -207,7 +224,7 @@ CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 CHECK_GDS ?= $(wildcard $(FINAL_GDS))
-CHECK_SPEF ?= $(wildcard $(BUILD)/final/$(DESIGN).spef)
+CHECK_SPEF ?= $(wildcard $(BUILD)/final/$(DESIGN).typ_1p20V_25C.spef)
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -248,8 +265,6 @@ scan-sim: $(CHECK_DEF) $(CHECK_NETLIST)
 # standard-cell power of the three bench runs at the typical corner
 # The simulator writes the activity of every net from its command line, because the bench itself writes no file.
 POWER_RUNS := workload idle spatial
-export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-export SRAM_TYP_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
 power: $(CHECK_DEF) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/power
 	for run in $(POWER_RUNS); do \
@@ -281,10 +296,10 @@ checks: reset-sim scan-sim gated topmetal2 power
 
 # routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
 # An SDC object that matches nothing is only warned of, so the log is read for it.
-route-check: $(BUILD)/10_eco.odb
+route-check: $(FINAL)/chebec_nlm.def
 	@for mode in func shift; do \
 	  log=$(LOGS)/route_check_$$mode.log; \
-	  DB_IN=$(BUILD)/10_eco.odb SDC=constraints/$$mode.sdc REPORTS=$(REPORTS) \
+	  DB_IN=$(BUILD)/10_eco.odb SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	    $(PNR_RUN) -log $$log scripts/route_check.tcl > /dev/null 2>&1; status=$$?; \
 	  echo "mode $$mode"; grep -E "^(PASS|FAIL)" $$log; \
 	  unmatched=$$(grep -cE "STA-0(363|366|473)|not found" $$log); \
@@ -302,3 +317,4 @@ signoff: $(FINAL_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
 	exit $$status
 .PHONY: signoff
+

@@ -19,8 +19,5 @@ check_placement
 source $::env(ROUTE_CHECKS)
 
 write_db $::env(DB_OUT)
-
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
-timing_summary detail_route $::env(REPORTS)/detail_route_timing.txt
+write_def [file rootname $::env(DB_OUT)].def
 report_design_area

@@ -1,8 +1,8 @@
 set ::clock_tree_built 1
 source flow/load_corners.tcl
 
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
+# timing on the routed wires, extracted as sign-off extracts them
+source flow/read_parasitics.tcl
 timing_summary eco_before $::env(REPORTS)/eco_before.txt
 
 # repair of the routed block
@@ -11,7 +11,7 @@ timing_summary eco_before $::env(REPORTS)/eco_before.txt
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The read paths of the macros are bound by their access time, and repair stops once it cannot better the worst
 # path, so they are set aside while the rest is repaired.
@@ -33,7 +33,4 @@ global_connect
 check_placement
 source $::env(ROUTE_CHECKS)
 write_db $::env(DB_OUT)
-
-extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
-timing_summary eco $::env(REPORTS)/eco_summary.txt
 report_design_area

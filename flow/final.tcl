@@ -8,7 +8,3 @@ write_verilog -remove_cells [concat $fill_cells $antenna_cell] $::env(FINAL)/$to
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(FINAL)/${top}_power.v
 write_sdc $::env(FINAL)/$top.sdc
 report_design_area
-
-# parasitics of the routed block for power
-extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
-write_spef $::env(FINAL)/$top.spef

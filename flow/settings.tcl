@@ -83,6 +83,10 @@ set sram_clock_aim 0.5
 set sram_branch_buffer sg13g2_buf_8
 set sram_branch_step 250.0
 set hold_margin 0.1
+# Repair before routing holds slews well under the library's limit, because estimated wires read up to 10% low
+# on long nets behind weak cells.
+set repair_slew_margin 70
+set repair_cap_margin 50
 # the router timer reads up to 0.3 ns better than extracted wires on long nets
 set setup_margin 0.15
 
@@ -96,12 +100,16 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_time_limit 3600
 
 # repair on extracted wires
-# The sign-off timer read slews up to 10% higher on long nets behind weak cells, and slack up to 0.38 ns lower,
-# so slews are held well under the library's limit and setup gets a margin.
-set eco_setup_margin 0.4
+# The wires are extracted as sign-off extracts them. The margins cover only the nets that the repair reroutes, which
+# it times on global routes until the stage ends.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set repair_slew_margin 70
-set repair_cap_margin 50
+set eco_slew_margin 20
+set eco_cap_margin 20
+
+# parasitics
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set rc_corner_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 
 # checks
 set repair_allowance 0.06

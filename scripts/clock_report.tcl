@@ -7,7 +7,7 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set wired 1; break }
 }
 if {$wired} {
-  extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
+  source flow/read_parasitics.tcl
 } else {
   estimate_parasitics -placement
 }

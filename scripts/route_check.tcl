@@ -94,8 +94,8 @@ if {![regexp {router markers (\d+)} $summary -> markers] || ![regexp {wiring fau
 judge router_drc [expr {$markers == 0 || [listed chebec_nlm:routing]}] "$markers markers"
 judge wiring [expr {$faults == 0}] "$faults open or shorted nets"
 
-# slack on extracted wires, both corners
-extract_parasitics -for_timing -ext_model_file $::env(EXT_RULES)
+# slack on the extracted wires of the final views, both corners
+source flow/read_parasitics.tcl
 foreach corner {slow fast} {
   foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1 -sort_by_slack]
