@@ -65,6 +65,11 @@ set macro_strap_offset 6.0
 # placement
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set place_density 0.62
+# Repair before routing holds slews well under the library's limit, because estimated wires read up to 10% low
+# on long nets behind weak cells. The placement stage uses the same margins as the clock tree stage, so that its
+# timing forecasts the routed block's.
+set repair_slew_margin 70
+set repair_cap_margin 50
 set reference_pattern {g_frame\[0\].u_window.ref_patch*}
 set paths_per_class 5
 
@@ -83,10 +88,6 @@ set sram_clock_aim 0.5
 set sram_branch_buffer sg13g2_buf_8
 set sram_branch_step 250.0
 set hold_margin 0.1
-# Repair before routing holds slews well under the library's limit, because estimated wires read up to 10% low
-# on long nets behind weak cells.
-set repair_slew_margin 70
-set repair_cap_margin 50
 # the router timer reads up to 0.3 ns better than extracted wires on long nets
 set setup_margin 0.15
 
