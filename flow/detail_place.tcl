@@ -22,13 +22,13 @@ detailed_placement
 improve_placement
 
 # second repair on the legal placement
-# Setup repair can leave a wire that it lengthened over the slew limit, which the stages after the tree would repair.
-# The design rules are repaired once more here, so that this stage's timing forecasts the routed block's.
+# Legalization lengthens some wires over the slew limit, which the stages after the tree would repair. The design
+# rules are repaired once more ahead of setup, as those stages do, so that this stage's timing forecasts theirs.
 estimate_parasitics -placement
-repair_timing -setup -skip_remap
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_remap
 adopt_into_regions
 detailed_placement
 check_placement
