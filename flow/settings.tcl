@@ -80,7 +80,9 @@ set mouth_window 120.0
 # clock tree
 set root_zone_gap 5.0
 set cts_cluster_size 8
-set cts_cluster_diameter 60.0
+# The flip-flops behind one register clock gate span 113 um (width plus height) at the median, so a cluster of
+# that span takes a gate's flip-flops under one leaf buffer.
+set cts_cluster_diameter 120.0
 set cts_max_skew 0.25
 set sram_clock_lead 0.3
 # the branch aims past the lead that the read path needs, for the timer that sign-off uses
