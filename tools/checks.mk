@@ -6,3 +6,6 @@ SIM_GATE_TIMESCALE := --timescale 1ns/1ps
 
 # toggles and high time of every net under a scope, written by the simulator for power: $(call SIM_ACTIVITY,FILE,SCOPE)
 SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
+
+# cell models' flip-flops and latches start from a fixed random state, as silicon does, not from X
+SIM_RANDOM_START := -initreg random:7
