@@ -87,8 +87,10 @@ set cts_max_skew 0.25
 set sram_clock_lead 0.3
 # the branch aims past the lead that the read path needs, for the timer that sign-off uses
 set sram_clock_aim 0.5
-set sram_branch_buffer sg13g2_buf_8
-set sram_branch_step 250.0
+# The north strip's chain runs 2.4 mm from the tap by the clock pin. Eight-drive buffers every 250 um took 2.08 ns
+# there, later than the registers once the tree had shrunk, so the chain takes fewer and stronger stages.
+set sram_branch_buffer sg13g2_buf_16
+set sram_branch_step 500.0
 set hold_margin 0.1
 # the router timer reads up to 0.3 ns better than extracted wires on long nets
 set setup_margin 0.15
