@@ -133,7 +133,7 @@ equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
 	EQUIV_SYNTH=$(NETLIST) EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
 
 # what CI runs, in order; the last line counts the steps
-CI_STEPS := model-check function synth place check early route-check equiv
+CI_STEPS := model-check quiet-sim function synth place check early route-check views equiv
 ci:
 	@for step in $(CI_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -213,6 +213,16 @@ route: $(BUILD)/10_eco.odb
 final: $(FINAL)/chebec_nlm.def clock-report
 .PHONY: clock route final clock-report
 
+# operands of the previous-frame lanes held through spatial-only frames, on the RTL
+QUIET_DIR := build/quiet
+quiet-sim:
+	@mkdir -p $(QUIET_DIR)
+	$(SIM_RUN) +define+FUNCTIONAL -Irtl $(RTL_FILES) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv tests/nlm_quiet_monitor.sv \
+	  --top chebec_nlm_tb +test=spatial > $(QUIET_DIR)/quiet.log 2>&1; status=$$?; \
+	  grep -E "BENCH|QUIET|rror" $(QUIET_DIR)/quiet.log | tail -4; \
+	  [ $$status -eq 0 ] && grep -q "^QUIET PASS" $(QUIET_DIR)/quiet.log && grep -q "BENCH PASS" $(QUIET_DIR)/quiet.log
+.PHONY: quiet-sim
+
 # checks of the placed design, or of the final one once it exists
 CHECK_THREADS ?= 3
 CHECK_DIR := build/checks
@@ -268,14 +278,14 @@ POWER_RUNS := workload idle spatial
 power: $(CHECK_DEF) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/power
 	for run in $(POWER_RUNS); do \
-	  $(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv --top chebec_nlm_tb +test=$$run \
+	  $(GATE_SIM) $(SIM_RANDOM_START) $(CHECK_NETLIST) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv --top chebec_nlm_tb +test=$$run \
 	    $(call SIM_ACTIVITY,$(CHECK_DIR)/power/$$run.saif,chebec_nlm_tb.dut) > $(CHECK_DIR)/power/$$run.log 2>&1 && \
 	    grep -q "BENCH PASS" $(CHECK_DIR)/power/$$run.log || { tail -5 $(CHECK_DIR)/power/$$run.log; exit 1; }; \
 	done
 	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) THREADS=$(CHECK_THREADS) REPORTS=$(CHECK_DIR)/power ACTIVITY_SCOPE=chebec_nlm_tb/dut \
 	  RUNS="$(foreach run,$(POWER_RUNS),$(run) $(CHECK_DIR)/power/$(run).saif)" \
 	  $(CHECK_PNR_RUN) scripts/power.tcl > $(CHECK_DIR)/power/power.log 2>&1; status=$$?; \
-	  grep -E "^parasitics|standard cells|/ workload|^power:|POWER" $(CHECK_DIR)/power/power.log || tail -12 $(CHECK_DIR)/power/power.log; \
+	  grep -E "^parasitics|standard cells|unknown for|/ workload|^power:|POWER" $(CHECK_DIR)/power/power.log || tail -12 $(CHECK_DIR)/power/power.log; \
 	  [ $$status -eq 0 ]
 
 # flip-flops behind clock gates, traced in the netlist
@@ -308,13 +318,19 @@ route-check: $(FINAL)/chebec_nlm.def
 	done
 .PHONY: route-check
 
-# the whole sign-off: every layout stage to GDS, the project's own checks, then the sign-off command
+# The sign-off command ran out of memory at eight jobs beside other work, so it takes five. SIGNOFF_FLAGS can add
+# --record or --release.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_FLAGS ?=
+# the whole sign-off: every layout stage to GDS, the project's own checks, the hand-off views, then the sign-off command
 signoff: $(FINAL_DEF)
 	@status=0; \
-	for step in clock-report route-check checks; do \
+	for step in clock-report route-check checks views; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	exit $$status
 .PHONY: signoff
 
+# hand-off views
+include views.mk

@@ -45,8 +45,8 @@ named below are runs of the top-level testbench, selected with ``+test=NAME``.
      - serious
      - Split issue. Cycles that read only stored rows are issued ahead of the
        completing beat and only the late cycles follow it, with eight partial
-       sums in the accumulator. The budget of the worst bounded group is 37
-       cycles. The last three rows of a frame have a bound of their own.
+       sums in the accumulator. The budget of the worst bounded group is 39
+       cycles (37 before the front end gained registers, see T5). The last three rows of a frame have a bound of their own.
      - ``latency`` (every column position, the row end, output row 0 and the
        smallest width)
    * - R4
@@ -143,9 +143,87 @@ One change to the plan was made after both readings, to bring the outline
 under 5 mm2 (run r02). The plan gave each lane a registered copy of the
 reference patch and registered its operand select at the lane input. The
 window already registers each lane's candidate patch, its code and the
-reference patch once per issued cycle, so the lanes now read those registers
-directly in their difference stage. The reference patch still leaves a
-register with no logic in front of its fan-out, but the difference stage of
-every lane now sits at the far end of that fan-out. The placed design meets
-this path with 0.415 ns to spare (r02). This change has not yet been given a
-review of its own.
+reference patch once per issued cycle, so the lanes read those registers
+directly in their difference stage.
+
+That change was reviewed on its own by one reviewer who had no part in it and
+was given the requirements and the specification as documents, with the RTL
+and the routed block of run r07 (its netlist, DEF, parasitics and sign-off
+reports) as the object under review. The reviewer worked the fan-out of the
+reference patch and candidate registers to the ten lanes, operand isolation in
+the lanes, lanes 5 to 9 in spatial-only frames, and timing and power at the
+nearest and farthest lanes, and reported only faults that a simulation or a
+report line showed. T1 to T5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The spatial-only run, simulated on the layout netlist with every
+       flip-flop started from a defined state, toggles 2.5 million times in
+       the difference stage of each of lanes 5 to 9 (546 nets a lane), with
+       their clock gates closed. The one reference register of the current
+       window changed in every issued cycle and drove all ten lanes, so the
+       previous-frame lanes were not quiet, as the requirements ask. Cost
+       0.45 mW at the typical corner.
+     - serious
+     - The current window keeps a second reference register for lanes 5 to
+       9, which loads only on temporal cycles (``ref_patch_temporal`` in
+       ``nlm_window``). It also splits the fan-out of the reference patch
+       between the two halves of the array.
+     - ``make quiet-sim``: the spatial-only run with a monitor that counts
+       cycles in which an operand of lanes 5 to 9 or the window-1 select
+       changes. It failed before the fix (61,192 of 61,679 cycles) and
+       passes after it.
+   * - T2
+     - In the same run the sequencer's copy of the issued cycle for window 1
+       (``first_issue[1]``) toggled 259,038 times, as often as in the
+       temporal workload, and its selects switched the candidate
+       multiplexers of window 1 in every spatial-only cycle (about 50
+       million toggles in front of registers that never load). Cost about
+       3.9 mW.
+     - moderate
+     - The window-1 copy loads only on temporal cycles.
+     - ``make quiet-sim``, as for T1
+   * - T3
+     - The own power check simulated the netlist from X. The data registers
+       of window 1 and lanes 5 to 9 have no reset and were never loaded in the
+       spatial-only run, so 50,541 of 167,351 nets stayed X for more than
+       half of it, and changes between X and a value were not counted. The
+       spatial-only figure read 90.30 mW, against 94.65 mW from a defined
+       start, while the check reported activity on every pin.
+     - moderate
+     - The power runs start every flip-flop from a defined state, and the
+       check fails when more than a small share of nets stays unknown for
+       most of a run.
+     - ``make power``
+   * - T4
+     - The tightest setup path of run r07 (0.036 ns at the slow corner) ran
+       from the sequencer's window-1 select register, placed beside the
+       sequencer in the west, to the candidate codes of window 1, 1.38 mm to
+       the east through six weak repeaters with slews of 0.48 to 0.78 ns.
+     - moderate
+     - Not fixed at its placement. The repair now works on parasitics that
+       equal sign-off's and the placement stage repairs with the later
+       stages' margins, and the path has 0.082 ns at the slow corner in the
+       release layout (run r18), where it is no longer the worst. A copy of the select
+       placed with each window remains open in the README.
+     - sign-off slack, run r19
+   * - T5
+     - The latency run measures 39 cycles for the worst bounded group, while
+       the specification's budget summed to 37 and said so. A trace of the
+       group showed that the budget left out the beat FIFO of the front end,
+       the registered write grant and the registered arrival flag, and gave
+       the accumulator one cycle too many. The limit of 46 cycles is met.
+     - minor
+     - The budget in the specification lists every registered step and sums
+       to the measured 39 cycles.
+     - ``latency``
+
+The figures of T1 to T3 were taken by the reviewer on the layout of run r07.

@@ -54,7 +54,9 @@ module chebec_nlm
   patch_t [1:0][FRAME_LANES-1:0] cand_patch;
   logic [1:0][FRAME_LANES-1:0][CODE_BITS-1:0] cand_code;
   patch_t [1:0] window_ref;
+  patch_t [1:0] window_ref_temporal;
   patch_t ref_patch;
+  patch_t ref_patch_temporal;
 
   logic [1:0] issue_valid;
   logic [SCALE_BITS-1:0] issue_scale;
@@ -200,14 +202,17 @@ module chebec_nlm
       .incoming_slot(beat_position[f].column[3:2]),
       .incoming_pixels(beat_pixels[f]),
       .command(command[f]),
+      .temporal(command[1].valid),
       .cand_patch(cand_patch[f]),
       .cand_code(cand_code[f]),
-      .ref_patch(window_ref[f])
+      .ref_patch(window_ref[f]),
+      .ref_patch_temporal(window_ref_temporal[f])
     );
   end
 
   // the reference patch always comes from the current frame
   assign ref_patch = window_ref[0];
+  assign ref_patch_temporal = window_ref_temporal[0];
 
   // distance lanes, lanes 5 to 9 on the previous frame
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
@@ -216,7 +221,7 @@ module chebec_nlm
       .rst_n(reset_n),
       .scan_en(scan_en),
       .issue_valid(issue_valid[l / FRAME_LANES]),
-      .ref_patch(ref_patch),
+      .ref_patch(l < FRAME_LANES ? ref_patch : ref_patch_temporal),
       .cand_patch(cand_patch[l / FRAME_LANES][l % FRAME_LANES]),
       .cand_code(cand_code[l / FRAME_LANES][l % FRAME_LANES]),
       .scale(issue_scale),

@@ -695,7 +695,11 @@ module nlm_sequencer
 
   always_ff @(posedge clk) begin
     if (issue_any) begin
-      first_issue <= {issue, issue};
+      first_issue[0] <= issue;
+    end
+    // the previous frame's copy holds through spatial-only frames, so that its window's selects stay quiet
+    if (issue_any && issue.tag.temporal) begin
+      first_issue[1] <= issue;
     end
     if (first_valid) begin
       second_scale <= first_issue[0].scale;

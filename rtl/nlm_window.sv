@@ -13,9 +13,11 @@ module nlm_window
   input  logic [1:0] incoming_slot,
   input  logic [3:0][PIXEL_BITS-1:0] incoming_pixels,
   input  window_command_t command,
+  input  logic temporal,
   output patch_t [FRAME_LANES-1:0] cand_patch,
   output logic [FRAME_LANES-1:0][CODE_BITS-1:0] cand_code,
-  output patch_t ref_patch
+  output patch_t ref_patch,
+  output patch_t ref_patch_temporal
 );
 
   // the previous frame needs no reference patch, so its late store keeps rows 4 and 5 only
@@ -177,17 +179,32 @@ module nlm_window
   end
 
   if (REFERENCE) begin : g_reference
+    patch_t next_reference;
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          next_reference[3*r+c] = command.late ? late_column[2+c].pixel[2+r] : early[2+c].pixel[2+r];
+        end
+      end
+    end
+
     always_ff @(posedge window_clk) begin
       if (command.valid) begin
-        for (int r = 0; r < 3; r++) begin
-          for (int c = 0; c < 3; c++) begin
-            ref_patch[3*r+c] <= command.late ? late_column[2+c].pixel[2+r] : early[2+c].pixel[2+r];
-          end
-        end
+        ref_patch <= next_reference;
+      end
+    end
+
+    // The previous-frame lanes take their own copy, which loads on temporal cycles only, so that their difference
+    // stage stays quiet in spatial-only frames.
+    always_ff @(posedge window_clk) begin
+      if (command.valid && temporal) begin
+        ref_patch_temporal <= next_reference;
       end
     end
   end else begin : g_no_reference
     assign ref_patch = '0;
+    assign ref_patch_temporal = '0;
   end
 
 endmodule

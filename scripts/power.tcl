@@ -41,7 +41,7 @@ proc read_activity {file scope} {
     set line [string trim $line]
     if {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} $line -> name low high unknown count]} {
       if {[lindex $stack end] eq "NET" && [join [lsearch -all -inline -not -regexp $stack {^(NET|SAIFILE)$}] /] eq $scope} {
-        dict set toggles [regsub -all {\\(.)} $name {\1}] [list $high $count]
+        dict set toggles [regsub -all {\\(.)} $name {\1}] [list $high $count $unknown]
       }
     } elseif {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
       lappend stack [regsub -all {\\(.)} $name {\1}]
@@ -68,10 +68,14 @@ proc read_activity {file scope} {
 proc run_power {name file} {
   lassign [read_activity $file $::env(ACTIVITY_SCOPE)] duration duration_ns toggles
   set annotated 0
+  set unknown_nets 0
   foreach net $::nets {
+    set key [get_full_name $net]
+    if {[dict exists $toggles $key] && 2 * [lindex [dict get $toggles $key] 2] > $duration} {
+      incr unknown_nets
+    }
     set pins [sta::net_pins $net]
     if {![llength $pins]} continue
-    set key [get_full_name $net]
     if {[dict exists $toggles $key]} {
       lassign [dict get $toggles $key] high count
       set_power_activity -pins $pins -density [expr {$count / $duration_ns}] -duty [expr {double($high) / $duration}]
@@ -105,8 +109,23 @@ proc run_power {name file} {
     puts [format "power: the %s run gives the activity of only %.1f%% of the pins (limit 95%%)" $name $coverage]
     exit 1
   }
+
+  set unknown_share [expr {100.0 * $unknown_nets / [llength $::nets]}]
+  set ok [expr {$unknown_share <= $::unknown_limit}]
+  if {!$ok} {
+    incr ::failures
+  }
+  puts [format "%-8s unknown for over half the run: %d of %d nets, %.2f%% (limit %.1f%%) %s" $name $unknown_nets \
+    [llength $::nets] $unknown_share $::unknown_limit [expr {$ok ? "pass" : "FAIL"}]]
   return $cells
 }
+
+# nets left unknown
+# A change between X and a value counts as no toggle, so a run that leaves registers at X understates the power.
+# Unwritten SRAM words keep the read data and its buffers at X (0.7% of the nets in the idle run), while a single
+# lane left at X is about 4%, so the limit lies between them.
+set unknown_limit 1.0
+set failures 0
 
 set figures [dict create]
 foreach {name file} $::env(RUNS) {
@@ -115,7 +134,6 @@ foreach {name file} $::env(RUNS) {
 
 # ratios against full load
 set full [dict get $figures workload]
-set failures 0
 foreach {name limit} {idle 18.0 spatial 65.0} {
   set share [expr {$full > 0.0 ? 100.0 * [dict get $figures $name] / $full : 100.0}]
   set ok [expr {$full > 0.0 && $share <= $limit}]
