@@ -5,31 +5,79 @@ Chebec-NLM integration
 frame-store DMA with its stream pins on the west edge, where the stream
 interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
-:doc:`interface`. Sizes, timing, power and the sign-off status of the current
-layout are listed in the README with the targets beside them, and no
-measured figure is repeated here.
+:doc:`interface`. The figures below come from the release layout, built by
+commit 9a5e6f3's flow and checked by the whole sign-off run r19; the README
+lists every target with its figure.
 
 Views
 -----
 
-The Makefile of the repository builds every view from a clean checkout.
+``make views`` builds every view from the routed database into
+``build/chebec_nlm/views``, and ``make signoff`` builds them too. None is kept
+in the repository. The same target checks them (see Checks of the views).
 
-===========  ====================================================================
-View         Content
-===========  ====================================================================
-GDS          full layout, merged with the standard cells and SRAM macros of the kit
-LEF          abstract with the outline, the pins and their layers, and the
-             obstructions
-Liberty      timing model of the block at each corner, slow (1.08 V, 125 C) and
-             fast (1.32 V, -40 C)
-Netlist      Verilog of the routed block, with the scan chains stitched
-SPEF         parasitics extracted from the routed layout
-SDC          constraints of each mode, ``func`` and ``shift``
-Pin order    the order of the west pins, ``flow/west_pins.txt``
-===========  ====================================================================
+===============================  ==================================================================
+File                             Content and how it is made
+===============================  ==================================================================
+``chebec_nlm.gds``               full layout, the routed DEF merged with the kit's cell and SRAM
+                                 layouts in KLayout
+``chebec_nlm.lef``               abstract: outline, every pin on its layer, supply pins on
+                                 TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1 that
+                                 leave only the pins open, antenna gate and diffusion areas on
+                                 each signal pin, nothing on TopMetal2
+``chebec_nlm_<corner>.lib``      timing model of the ``func`` mode at the slow (1.08 V, 125 C),
+                                 typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corner, each
+                                 written with that corner alone loaded, on its own SPEF, from
+                                 the constraints without ``set_driving_cell``
+``chebec_nlm.v``                 routed netlist with the scan chains, for simulation and timing
+``chebec_nlm_lvs.v``             routed netlist with supply connections, fill, tap and antenna
+                                 cells, for the chip's LVS
+``chebec_nlm.<corner>.spef``     parasitics of the routed block for each RC corner of sign-off:
+                                 the kit's rules, 20 ohm a via cut, capacitance scaled by 1.12
+                                 (slow), 1.0 (typical) and 0.88 (fast)
+``chebec_nlm_func.sdc``,         constraints of each mode as the block was signed off; both read
+``chebec_nlm_shift.sdc``         the sign-off command's helper ``/opt/signoff/sdc.tcl`` for their
+                                 port budgets
+``chebec_nlm_pins.csv``,         every pin with its direction, edge, order along the edge,
+``chebec_nlm_pins.rst``          layer and center, generated from the final DEF by
+                                 ``scripts/pin_table.py``
+===============================  ==================================================================
 
-The kit characterizes the SRAM for the fast corner at -55 C rather than
--40 C.
+The west order is frozen in ``flow/west_pins.txt``, from which the pins are
+placed, and the check confirms that the DEF keeps it.
+
+Timing views
+~~~~~~~~~~~~
+
+The views model the block from its ``clk`` pin, so they carry the clock
+insertion delay of the block's tree (see Clock and reset). The setup and hold
+checks at the inputs already include the block's 5% derates on cells and
+wires, and the clock-to-output arcs are written without them. The chip must
+derate the block's arcs as it derates its own cells and add no further check
+derate on them. The maximum delay on ``rst_n`` (3.0 ns without clock latency)
+cannot be expressed in Liberty and must be repeated in the chip's
+constraints. ``scan_en`` and ``test_mode`` have no arcs, because they are
+constant in the ``func`` mode, and the ``shift`` mode has no view.
+
+The kit characterizes the SRAM's fast view at -55 C rather than -40 C. The
+block's fast view states the cells' -40 C and contains the SRAM's -55 C
+figures, which are the faster of the two and so the safer for hold.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Each view is read back by the tool that would use it: the timer links each
+Liberty as one instance in a wrapper netlist, the router reads the LEF beside
+the kit's technology LEF, and KLayout reads the GDS. The pin names,
+directions and widths of the LEF, the three Liberty files and both netlists
+equal the ports of ``rtl/chebec_nlm.sv``, and the LEF's outline and pins
+equal the final DEF's. At each corner, the setup and hold slack of every port
+timed through the view equals that of the routed block timed on its SPEF
+within 10 ps. The only difference seen was up to 3.9 ps, from the linear
+interpolation of the view's tables between their load points, so 10 ps leaves
+room for other loads of the same range. The check failed as it should on a
+LEF with one pin moved, on a Liberty without one pin, and on the slow view
+put in place of the fast one.
 
 Outline and pins
 ----------------
@@ -41,7 +89,8 @@ south in the order current frame in, filtered frame out, previous frame in.
 Within each group they follow the order of the frame-store DMA, which is
 frozen with the RTL. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in`` and ``scan_out`` are on the south edge on Metal2 or Metal4, west
-of the south SRAM strip. The LEF gives the layer and position of every pin.
+of the south SRAM strip. The LEF gives the layer and position of every pin,
+and the pin table (``chebec_nlm_pins.csv``) lists them with their centers.
 
 The block routes its signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. TopMetal2 is reserved for the chip, and the block draws nothing
@@ -52,10 +101,17 @@ Supply
 
 The block has one supply net (``VDD``) and one ground net (``VSS``), and the
 array supply of the SRAMs is tied to ``VDD`` inside the block. The supply
-pins are the TopMetal1 straps of its power grid, which the chip can reach
-from TopMetal2 above them. The static IR drop of the block is at most 3% on
-each rail, counted from those pins. The drop in the grid of the chip up to the
-pins adds to it and has to be budgeted at the chip level.
+pins are the block's TopMetal1 straps: vertical, 2.2 um wide, at a pitch of
+75.6 um for each net, 25 for ``VDD`` and 26 for ``VSS``, over the whole
+height of the core. They feed the Metal1 rails through via stacks, and
+Metal5 stripes over the SRAMs join the macros' Metal4 supply pins. The chip's
+grid must connect to every strap from TopMetal2, which the block leaves
+entirely to the chip.
+
+The static IR drop inside the block, computed by sign-off with ideal supplies
+at the TopMetal1 pins and the workload's power, is 0.141% on VDD and 0.130% on VSS (run r19). Of the
+3% that the specification allows each rail, that leaves the rest to the
+chip's grid from its pads or bumps down to the block's straps.
 
 Clock and reset
 ---------------
@@ -67,11 +123,38 @@ while no frame is sent. The block was timed with a setup uncertainty of
 190 ps and a hold uncertainty of 50 ps, which must cover the jitter of the
 clock that the chip delivers to the pin.
 
+The clock pin is on the south edge, and the block's own tree reaches its
+registers after the insertion delay below, measured from the pin on the
+routed block (``make clock-report``, nominal arrivals, run r18). The SRAM
+clocks are deliberately earlier than the registers, because the SRAM read
+path needs the lead.
+
+=======================  ========================  ==========================
+Corner                   Registers, min to max     SRAM clock pins
+                         (mean)
+=======================  ========================  ==========================
+slow (1.08 V, 125 C)     2.189 to 2.543 ns         1.600 to 1.757 ns
+                         (2.344 ns)
+fast (1.32 V, -40 C)     0.941 to 1.104 ns         0.714 to 0.795 ns
+                         (1.016 ns)
+typical (1.20 V, 25 C)   mean 1.502 ns (sign-off)  not measured
+=======================  ========================  ==========================
+
+The port budgets count from the mean arrival at the registers, and the
+Liberty views carry the delay from the pin. The chip's tree must therefore
+clock the registers that talk to the block about the block's mean insertion
+delay later than the block's ``clk`` pin, or else budget the difference: a
+chip register clocked at the same time as the pin sees 2.34 ns less setup
+time on the block's inputs at the slow corner, and a register clocked at the
+block's mean arrival sees the budgets of Port timing.
+
 ``rst_n`` can be asserted and released at any time relative to ``clk``,
 because the block synchronizes the release in two stages. It must be held
 low for at least 4 cycles of a running ``clk``. A reset of the block alone is
 allowed while the rest of the chip runs. Its effect on each port and the
-first transfer after the release are given in :doc:`interface` (Reset).
+first transfer after the release are given in :doc:`interface` (Reset). In
+scan test ``test_mode`` bypasses the synchronizer, and ``rst_n`` is then
+timed as a scan input.
 
 Port timing
 -----------
@@ -105,14 +188,51 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. They are stitched after placement into
-eight chains of nearly equal length, from ``scan_in[i]`` to ``scan_out[i]``
-(see the README for the chain lengths). Shift runs at 25 MHz with
-``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
-synchronizer, so ``rst_n`` then acts on the registers directly and must be
-held high while the chains shift. The clock gates take ``scan_en`` as their
-test enable, so every flip-flop is clocked during shift.
+eight chains from ``scan_in[i]`` to ``scan_out[i]``, each 2,113 flip-flops
+long in the release layout (16,904 in all), and each chain shifts its
+data out uninverted. Shift runs
+at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` high, and the
+constraints of the ``shift`` mode give the tester's pads and the chip's
+routing a quarter of the period on each side of the chains (10 ns input and
+output delay). ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+then acts on the registers directly and must be held high while the chains
+shift. The clock gates take ``scan_en`` as their test enable, so every
+flip-flop is clocked during shift. Capture uses the same controls with
+``scan_en`` low.
 
 The SRAMs are not in any chain. They are held disabled while ``scan_en`` is
 high, and their BIST inputs are tied inactive, so the block gives no test
 access to the memories. ``scan_out`` is tied low in the RTL and is driven by
 the chains only in the handed-over netlist.
+
+Frame-store DMA
+---------------
+
+The DMA that serves the previous-frame port must offer no previous frame for
+a spatial-only frame: ``s_prv_tready`` stays low through such a frame, and a
+frame offered then is taken by the next temporal frame as its own previous
+frame. The full rules are in :doc:`interface` (Previous frame).
+
+Power
+-----
+
+Three figures are handed over, from the project's own check (``make power``)
+on the routed netlist of the release layout: standard cells only, clock tree
+included, SRAM macros left out, typical corner (1.20 V, 25 C), parasitics of
+the typical RC corner, and activity from the simulator's gate-level run of
+each bench test from a defined start (64x48 frames at 160 MHz).
+
+=========================  ==========  ==============
+Run                        Power       Share of full
+=========================  ==========  ==============
+workload (temporal)        163.01 mW        100%
+idle, clock running        8.52 mW        5.2%
+spatial-only               89.93 mW        55.2%
+=========================  ==========  ==============
+
+The same runs put 9.49 mW (workload), 0.99 mW (idle) and 5.24 mW
+(spatial-only) into the twelve SRAM macros, from their Liberty. The sign-off
+command's own figure for the workload, 201.4 mW (run r19), counts the macros
+too and takes its activity from its own run of the bench, so it is not the
+same quantity, and the difference beyond the macros has not been traced.
+Neither figure includes glitch power.

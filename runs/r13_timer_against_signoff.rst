@@ -89,6 +89,18 @@ The flow and sign-off agree within 1 ps in every mode and corner, against
 146 ps before. The repair stage read -0.168 ns before it repaired and left
 +0.067 ns, with 508 hold buffers.
 
+On the release layout (r18, the same as r19) the slow corner and every hold
+figure still agree within 1 ps, but the setup WNS at the typical and fast
+corners does not: 1.760 against 1.860 ns (typical) and 2.212 against
+2.291 ns (fast), both on the output port ``s_cur_tready``. The port budget
+counts from the register whose clock arrival is nearest the mean, which the
+sign-off command's SDC helper picks in the session. Run in the router's timer
+the helper picked ``g_lane[3].u_lane.magnitude[59]`` (1.427 ns at the typical
+corner), and in sign-off's ``g_frame[0].u_window.incoming_store[2][6]``
+(1.577 ns), so the router reads the port 0.1 ns tighter. The paths inside the
+block agree. This gap is open: the final timing of port paths at the typical
+and fast corners is not yet computed as sign-off computes it.
+
 Not checked
 -----------
 

@@ -85,19 +85,18 @@ every 500 um, because the north strip's chain of eight-drive buffers every
 The trunk from the south edge to the middle (0.74 ns) follows from the pin
 plan and stays.
 
-=====  =======  ======  =====  ===================  ===================  =========  ==============
-Run    clock    leaf    depth  slow: min / mean /   fast: skew (ns)      SRAM lead  builder: skew,
-       buffers  buffers        max, skew (ns)                            slow/fast  timer spread
-=====  =======  ======  =====  ===================  ===================  =========  ==============
-r13    10,327   7,239   15-20  2.417 / 2.617 /      0.183                0.434 /    197.5 / 452.6 ps
-                               2.891, 0.474                              0.209
-r15    8,381    n/r     n/r    2.291 / 2.458 /      0.186                0.384 /    197.2 / 441.1 ps
-                               2.728, 0.437                              0.210
-r17    7,990    5,025   13-17  2.197 / 2.347 /      0.144                0.141 /    198.2 / 430.7 ps
-                               2.521, 0.324                              0.090
-r18    7,990    5,025   13-17  2.189 / 2.344 /      0.163                0.588 /    198.2 / 430.7 ps
-                               2.543, 0.353                              0.222
-=====  =======  ======  =====  ===================  ===================  =========  ==============
+=====  ======  ======  =====  =====================  =========  =========  =============  ==============
+Run    clock   leaf    depth  slow mean (min-max)    slow skew  fast skew  SRAM lead      builder skew,
+       cells   cells                                                       slow / fast    timer spread
+=====  ======  ======  =====  =====================  =========  =========  =============  ==============
+r13    10,327  7,239   15-20  2.617 (2.417-2.891)    0.474      0.183      0.434 / 0.209  197.5 / 452.6
+r15    8,381   n/r     n/r    2.458 (2.291-2.728)    0.437      0.186      0.384 / 0.210  197.2 / 441.1
+r17    7,990   5,025   13-17  2.347 (2.197-2.521)    0.324      0.144      0.141 / 0.090  198.2 / 430.7
+r18    7,990   5,025   13-17  2.344 (2.189-2.543)    0.353      0.163      0.588 / 0.222  198.2 / 430.7
+=====  ======  ======  =====  =====================  =========  =========  =============  ==============
+
+Times in ns, the builder's figures in ps; clock cells are the tree's
+buffers and inverters.
 
 Arrivals are those of ``make clock-report``: nominal (midway between early
 and late) at each register's clock pin on sign-off's extraction. n/r: not

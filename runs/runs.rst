@@ -108,3 +108,58 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r07_signoff`
+   * - r13
+     - 48b7bea
+     - GDS, sign-off slack only
+     - 125,039 (synthesis)
+     - +0.068 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not read
+     - 0
+     - 4.912
+     - :doc:`r13_timer_against_signoff`
+   * - r14, r15
+     - c556d3f and trials after it, uncommitted
+     - GDS
+     - 125,039 (synthesis)
+     - +0.051, +0.054 (flow, equal to sign-off)
+     - 0
+     - +0.064, +0.061
+     - not read
+     - 0
+     - 4.912
+     - :doc:`r18_placement_and_clock_tree`
+   * - r17
+     - 9a5e6f3 RTL, flow of b92cf55
+     - GDS, own checks
+     - 124,718 (synthesis)
+     - +0.014 (flow, equal to sign-off)
+     - 0
+     - +0.045
+     - not read
+     - 0
+     - 4.912
+     - :doc:`r17_review_fixes`
+   * - r18
+     - 9a5e6f3
+     - GDS, own checks, views
+     - 124,718 (synthesis)
+     - +0.062 (flow, equal to sign-off)
+     - 0
+     - +0.022
+     - not read
+     - 0
+     - 4.912
+     - :doc:`r18_placement_and_clock_tree`
+   * - r19
+     - 9a5e6f3, clean checkout
+     - GDS, whole sign-off with release bars
+     - 124,718 (synthesis)
+     - +0.062 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 754 tracks
+     - 0
+     - 4.912
+     - :doc:`r19_release`
