@@ -40,3 +40,7 @@ export REPAIR_OPTIONS := tools/repair_options.tcl
 # parasitics of the routed block, by the extraction that sign-off runs, in OpenROAD without a display
 EXTRACT_TOOL := openroad
 EXTRACT_RUN = $(EXTRACT_TOOL) -no_init -no_splash -threads 1 -exit
+
+# final timing of each mode and corner, in the timer that sign-off runs
+TIMING_TOOL := openroad
+TIMING_RUN = $(TIMING_TOOL) -no_init -no_splash -threads 1 -exit
