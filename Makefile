@@ -184,6 +184,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/sums/eco.sum
 	@cat $(REPORTS)/eco_summary.txt 2>/dev/null || true
 
 # final DEF, netlists, parasitics, GDS, timing by mode and corner, and picture
+# The six timing sessions run side by side, one thread each.
 RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
@@ -191,13 +192,19 @@ $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 	DEF=$(FINAL)/chebec_nlm.def SPEF_DIR=$(FINAL) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_final.log 2>&1 \
 	  || (tail -30 $(LOGS)/extract_final.log; exit 1)
+	jobs=""; \
 	for mode in func shift; do \
 	  for corner in $(RC_CORNERS); do \
-	    DB_IN=$(BUILD)/10_eco.odb MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
-	      $(PNR_RUN) -log $(LOGS)/timing_$${mode}_$$corner.log flow/timing_report.tcl > /dev/null 2>&1 \
-	      || { tail -30 $(LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    DEF=$(FINAL)/chebec_nlm.def MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	      $(TIMING_RUN) flow/timing_report.tcl > $(LOGS)/timing_$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!:$${mode}_$$corner"; \
 	  done; \
-	done
+	done; \
+	status=0; \
+	for job in $$jobs; do \
+	  wait $${job%%:*} || { tail -30 $(LOGS)/timing_$${job#*:}.log; status=1; }; \
+	done; \
+	[ $$status -eq 0 ]
 	DEF=$(FINAL)/chebec_nlm.def GDS=$(FINAL)/chebec_nlm.gds $(GDS_RUN) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
 	@mkdir -p -m 700 $(BUILD)/view
 	DEF=$(FINAL)/chebec_nlm.def REPORTS=$(REPORTS) $(VIEW_RUN) flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1 || (tail -30 $(LOGS)/routed_picture.log; exit 1)

@@ -1,6 +1,5 @@
 # timing of one mode at one corner, alone in the session as sign-off times it
 source flow/settings.tcl
-set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 set role [lindex [split $corner _] 0]
 set libraries {
@@ -11,7 +10,10 @@ set libraries {
 foreach library [dict get $libraries $role] {
   read_liberty $::env($library)
 }
-read_db $::env(DB_IN)
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(DEF)
 read_spef $::env(SPEF_DIR)/$top.$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
