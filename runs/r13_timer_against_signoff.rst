@@ -89,17 +89,33 @@ The flow and sign-off agree within 1 ps in every mode and corner, against
 146 ps before. The repair stage read -0.168 ns before it repaired and left
 +0.067 ns, with 508 hold buffers.
 
-On the release layout (r18, the same as r19) the slow corner and every hold
-figure still agree within 1 ps, but the setup WNS at the typical and fast
-corners does not: 1.760 against 1.860 ns (typical) and 2.212 against
-2.291 ns (fast), both on the output port ``s_cur_tready``. The port budget
-counts from the register whose clock arrival is nearest the mean, which the
-sign-off command's SDC helper picks in the session. Run in the router's timer
-the helper picked ``g_lane[3].u_lane.magnitude[59]`` (1.427 ns at the typical
-corner), and in sign-off's ``g_frame[0].u_window.incoming_store[2][6]``
-(1.577 ns), so the router reads the port 0.1 ns tighter. The paths inside the
-block agree. This gap is open: the final timing of port paths at the typical
-and fast corners is not yet computed as sign-off computes it.
+On the release layout (r18) the slow corner and every hold figure still
+agreed within 1 ps, but the setup WNS at the typical and fast corners did
+not: 1.760 against 1.860 ns (typical) and 2.212 against 2.291 ns (fast), both
+on the output port ``s_cur_tready``. The port budget counts from the register
+whose clock arrival is nearest the mean, which the sign-off command's SDC
+helper picks in the session. Run in the router's timer the helper picked
+``g_lane[3].u_lane.magnitude[59]`` (1.427 ns at the typical corner), and in
+sign-off's ``g_frame[0].u_window.incoming_store[2][6]`` (1.577 ns), so the
+router read the port 0.1 ns tighter. Reading the SPEF again after the
+constraints changed nothing. The final stage's six timing sessions now run
+in OpenROAD on the final DEF, the timer that sign-off runs (commit 238181b),
+and give sign-off's figures in all twelve places:
+
+=============  =================  =================
+Mode, corner   flow (setup/hold)  sign-off, r19
+=============  =================  =================
+func slow      0.062 / 0.301      0.0618 / 0.3010
+func typ       1.860 / 0.185      1.8603 / 0.1848
+func fast      2.291 / 0.107      2.2907 / 0.1072
+shift slow     23.881 / 0.133     23.8806 / 0.1331
+shift typ      26.161 / 0.059     26.1608 / 0.0593
+shift fast     27.444 / 0.022     27.4437 / 0.0220
+=============  =================  =================
+
+The repair stage and the routed design check still time in the router,
+with both corners in one session; there the ports read up to 0.1 ns tighter
+at the typical and fast corners, which is on the safe side.
 
 Not checked
 -----------
