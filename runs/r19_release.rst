@@ -103,7 +103,8 @@ The project's own checks in the same run:
 
 The sign-off command left the kit's extra DRC rules out of this release run,
 as it does for releases over 10,000 cells, and did not check density. The
-extra rules passed on the layout of r07. The routed picture (reduced to 600 pixels wide):
+extra rules passed on the layout of r07. Run r20 repeated this run on the
+flow whose final timing uses the sign-off timer. The routed picture (reduced to 600 pixels wide):
 
 .. image:: r19_routed.png
    :width: 300

@@ -153,7 +153,7 @@ overflowing gcell edges. Area is the die.
      - 4.912
      - :doc:`r18_placement_and_clock_tree`
    * - r19
-     - 9a5e6f3, clean checkout
+     - 62de45c (flow of 9a5e6f3), clean checkout
      - GDS, whole sign-off with release bars
      - 124,718 (synthesis)
      - +0.062 (sign-off)
@@ -163,3 +163,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r19_release`
+   * - r20
+     - 7430dcc, clean checkout
+     - GDS, whole sign-off with release bars
+     - 124,718 (synthesis)
+     - +0.062 (sign-off, and flow equal)
+     - 0
+     - +0.022 (sign-off)
+     - 754 tracks
+     - 0
+     - 4.912
+     - :doc:`r20_release_timing_flow`
