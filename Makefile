@@ -295,6 +295,19 @@ power: $(CHECK_DEF) $(CHECK_NETLIST)
 	  grep -E "^parasitics|standard cells|unknown for|/ workload|^power:|POWER" $(CHECK_DIR)/power/power.log || tail -12 $(CHECK_DIR)/power/power.log; \
 	  [ $$status -eq 0 ]
 
+# the same figures by unit and clock level from activity files already written, without simulating again
+POWER_SAIF_DIR ?= $(CHECK_DIR)/power
+POWER_BREAKDOWN_DIR := $(CHECK_DIR)/power_breakdown
+power-breakdown: $(CHECK_DEF)
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) THREADS=$(CHECK_THREADS) REPORTS=$(POWER_BREAKDOWN_DIR) ACTIVITY_SCOPE=chebec_nlm_tb/dut \
+	  RUNS="$(foreach run,$(POWER_RUNS),$(run) $(POWER_SAIF_DIR)/$(run).saif)" \
+	  $(CHECK_PNR_RUN) scripts/power.tcl > $(POWER_BREAKDOWN_DIR)/power.log 2>&1; status=$$?; \
+	  grep -E "^parasitics|^clock trace|^units|standard cells|by unit|spare|clock network|/ workload|^power:|POWER" \
+	    $(POWER_BREAKDOWN_DIR)/power.log || tail -12 $(POWER_BREAKDOWN_DIR)/power.log; \
+	  [ $$status -eq 0 ]
+.PHONY: power-breakdown
+
 # flip-flops behind clock gates, traced in the netlist
 gated: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)

@@ -174,3 +174,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r20_release_timing_flow`
+   * - r21
+     - r19's layout and activity files
+     - own power check by unit and clock level, no new layout
+     - 124,718 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r21_power_breakdown`
