@@ -128,8 +128,8 @@ changes (CLK to Q arcs), the internal power of the D and scan pins, and
 leakage, all of which stay in the sequential group. The ``when`` states are
 weighted by the duties of D, Q and the scan pins as if they were
 independent. For ``g_frame[0].u_window.early[6][128]`` this gives 0.686 uW
-at 63.7 toggles per us, 10.8 fJ a toggle, where the Liberty tables give 10.3
-to 11.1 fJ at its 0.051 ns slew.
+at 63.7 toggles per us, 10.8 fJ a toggle, where the Liberty tables give 10.5
+to 10.9 fJ at its 0.051 ns slew for the states that occur with scan off.
 
 Register clock gates and activity
 ---------------------------------
