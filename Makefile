@@ -155,10 +155,10 @@ FINAL := $(BUILD)/final
 GUIDE := $(BUILD)/8_global_route.guide
 ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
 
-$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
+$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl constraints/shift.sdc $(ROUTE_COMMON)))
 $(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
-$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
+$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl constraints/shift.sdc flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
 $(eval $(call content_sum,final,$(BUILD)/10_eco.odb flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
 
 define route_stage

@@ -240,6 +240,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # port budgets from the built tree
+# The mode is named ahead of its constraints, because naming the first mode drops what it holds.
+set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -250,6 +252,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_remap -setup_margin $setup_margin
+
+# hold in both modes
+# The shift mode is timed under its own constraints for hold repair only, so that the tester's reset and scan
+# ports are seen. With test_mode free under func instead, every reset pin falls under the 3 ns bound on rst_n.
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) $::env(SRAM_SLOW_LIB)]
+define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) $::env(SRAM_FAST_LIB)]
+set_mode func
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -5,6 +5,22 @@ source flow/load_corners.tcl
 source flow/read_parasitics.tcl
 timing_summary eco_before $::env(REPORTS)/eco_before.txt
 
+# shift mode beside func, for hold repair
+# The shift scenes are read ahead of the repairs, so that the nets that the repairs change get new estimates in them
+# too.
+set_mode func
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) $::env(SRAM_SLOW_LIB)]
+define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) $::env(SRAM_FAST_LIB)]
+foreach {scene rc_corner} {shift_slow slow_1p08V_125C shift_fast fast_1p32V_m40C} {
+  read_spef -corner $scene $::env(SPEF_DIR)/$top.$rc_corner.spef
+}
+set_mode func
+
 # repair of the routed block
 # The router timer on global routes misses some long nets, so the last misses are repaired here on extracted
 # wires, and only the nets that the repair touches are routed again.
