@@ -185,3 +185,14 @@ overflowing gcell edges. Area is the die.
      - n/a
      - 4.912
      - :doc:`r21_power_breakdown`
+   * - r25
+     - 9eb956d, from the placement of release 1.0
+     - GDS, sign-off slack only
+     - 124,718 (synthesis)
+     - +0.068 (sign-off, and flow equal)
+     - 0
+     - +0.104 (sign-off, both modes)
+     - 839 tracks
+     - 0
+     - 4.912
+     - :doc:`r25_hold_both_modes`
