@@ -129,11 +129,25 @@ The clock report of r25 gives a skew of 0.327 ns at the slow corner and
 0.154 ns at the fast one, and an SRAM lead of 0.574 and 0.211 ns (r19: 0.353,
 0.163, 0.588 and 0.222).
 
-Not run
--------
+Checks
+------
 
-Only sign-off's slack check was run. The own checks (``route-check``,
-``checks`` with power, ``views``) and equivalence were not run on r25, and
-neither were sign-off's electrical, routing and physical checks. The
-router's own marker check in the repair stage found no marker. Power was not
-measured, and the added cells will raise it a little.
+The project's own checks pass on r25: ``route-check`` in both modes (no
+router marker, no open net, hold +0.104 ns at the fast corner in each),
+``reset-sim``, ``scan-sim`` through the eight chains, ``gated`` (97.5%) and
+``topmetal2``. ``make equiv`` proves the repaired routed netlist equal to the
+RTL in its two steps. The power check gives nearly the release's figures:
+
+==============  ==============  ==============
+Run             r19 (mW)        r25 (mW)
+==============  ==============  ==============
+workload        163.009         163.199
+idle            8.524           8.535
+spatial-only    89.925          90.031
+==============  ==============  ==============
+
+Of the sign-off command's checks, ``slack`` (42 of 42 items) and
+``electrical`` (19 of 19) were run and pass. The clock report that
+``make final`` runs passes. The hand-off views and sign-off's other checks,
+routing, DRC, LVS and IR drop among them, were not run on r25. Trial r25a
+was timed by the flow alone.

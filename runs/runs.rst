@@ -187,7 +187,7 @@ overflowing gcell edges. Area is the die.
      - :doc:`r21_power_breakdown`
    * - r25
      - 9eb956d, from the placement of release 1.0
-     - GDS, sign-off slack only
+     - GDS, own checks, sign-off slack and electrical
      - 124,718 (synthesis)
      - +0.068 (sign-off, and flow equal)
      - 0
