@@ -1,10 +1,36 @@
 set ::clock_tree_built 1
 source flow/load_corners.tcl
 
-# global route
+# layer capacity
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Metal2 over the rows, the core less its placement blockages
+set core [$block getCoreArea]
+set cell_areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+foreach blockage [$block getBlockages] {
+  set cut [$blockage getBBox]
+  lassign [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]] bx1 by1 bx2 by2
+  set pieces {}
+  foreach box $cell_areas {
+    lassign $box x1 y1 x2 y2
+    if {$bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1} {
+      lappend pieces $box
+      continue
+    }
+    if {$bx1 > $x1} { lappend pieces [list $x1 $y1 $bx1 $y2] }
+    if {$bx2 < $x2} { lappend pieces [list $bx2 $y1 $x2 $y2] }
+    if {$by1 > $y1} { lappend pieces [list [expr {max($x1, $bx1)}] $y1 [expr {min($x2, $bx2)}] $by1] }
+    if {$by2 < $y2} { lappend pieces [list [expr {max($x1, $bx1)}] $by2 [expr {min($x2, $bx2)}] $y2] }
+  }
+  set cell_areas $pieces
+}
+foreach box $cell_areas {
+  set_global_routing_region_adjustment [lmap value $box {um $value}] -layer Metal2 -adjustment $row_metal2_adjustment
+}
+
+# global route
 global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose
 
 # congestion at the channel mouths
@@ -18,13 +44,14 @@ check_placement
 # timing on global routes
 estimate_parasitics -global_routing
 timing_summary global_route $::env(REPORTS)/global_route_before_repair.txt
-if {[sta::worst_slack_cmd max] < $setup_margin || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -setup -skip_remap -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt
-  estimate_parasitics -global_routing
-}
+
+# repair on global routes
+# The repair runs in every case, because its setup and hold margins are wanted where every end already meets.
+repair_timing -setup -skip_remap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
 timing_summary global_route $::env(REPORTS)/global_route_summary.txt
 report_design_area
 write_db $::env(DB_OUT)

@@ -96,7 +96,11 @@ set hold_margin 0.1
 set setup_margin 0.15
 
 # global route
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is cut by 0.55 more where cells stand, which leaves 5 of its 15 tracks in a gcell for their pins. The die
+# margin and the gaps between the macro columns hold no cells and keep 85%, because the nets from the east ends of
+# the strips pass the macros there.
+set route_adjustments {Metal2 0.15 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set row_metal2_adjustment 0.55
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
