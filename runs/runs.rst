@@ -196,3 +196,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r25_hold_both_modes`
+   * - r23
+     - e19a67e (global route change on eb9d65d)
+     - GDS, sign-off slack and electrical only
+     - 124,718 (synthesis)
+     - +0.060 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 299 tracks, 179 after repair
+     - 0
+     - 4.912
+     - :doc:`r23_global_route_overflow`
