@@ -55,7 +55,7 @@ $(eval $(call content_sum,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(eval $(call content_sum,scan,$(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pins,$(BUILD)/2_scan.odb flow/pins.tcl flow/west_pins.txt $(FLOW_COMMON)))
 $(eval $(call content_sum,power_grid,$(BUILD)/3_pins.odb flow/power_grid.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,detail_place,$(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl flow/channel_mouths.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt flow/pictures.tcl flow/settings.tcl))
@@ -322,7 +322,25 @@ topmetal2: $(CHECK_DEF) $(CHECK_GDS)
 	  -rd layer_map=$(KIT_LAYER_MAP) -rd "lef_files=$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" > $(CHECK_DIR)/topmetal2.log 2>&1; \
 	  status=$$?; grep -v "^Warning" $(CHECK_DIR)/topmetal2.log; [ $$status -eq 0 ]
 
-checks: reset-sim scan-sim gated topmetal2 power
+# spare cells in every stage's database: ties, open outputs, moves, reach of each kind, and the count by unit
+SPARE_STAGES := 5_global_place 6_detail_place 7_clock_tree 8_global_route 9_detail_route 10_eco
+spares: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(CHECK_DIR)/spares
+	@status=0; previous=""; \
+	for stage in $(SPARE_STAGES); do \
+	  [ -f $(BUILD)/$$stage.odb ] || { echo "$$stage: no database, not checked"; continue; }; \
+	  log=$(CHECK_DIR)/spares/$$stage.log; \
+	  DB_IN=$(BUILD)/$$stage.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt POSITIONS_IN=$$previous \
+	    POSITIONS_OUT=$(CHECK_DIR)/spares/$$stage.positions $(CHECK_PNR_RUN) scripts/spare_cells.tcl > $$log 2>&1 || status=1; \
+	  echo "$$stage: $$(grep -E '^since|^fail|^SPARE CELLS' $$log | tr '\n' ' ')"; \
+	  grep -q "^SPARE CELLS PASS" $$log || status=1; \
+	  previous=$(CHECK_DIR)/spares/$$stage.positions; \
+	done; \
+	grep -vE "^(read|generated-by|\[INFO)" $$log; \
+	exit $$status
+.PHONY: spares
+
+checks: reset-sim scan-sim gated topmetal2 spares power
 
 # routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
 # An SDC object that matches nothing is only warned of, so the log is read for it.

@@ -205,6 +205,123 @@ high, and their BIST inputs are tied inactive, so the block gives no test
 access to the memories. ``scan_out`` is tied low in the RTL and is driven by
 the chains only in the handed-over netlist.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a late functional fix can be made in
+the metal layers alone. They stand in groups of ten, one cell of each kind
+below, and every spare has a tie cell of its own (``sg13g2_tielo``) that
+holds all of its inputs low. Their outputs are left open. The flip-flop's
+clock and reset are tied low too, so it is held in reset with its output at
+0, is not on the clock tree and is in no scan chain.
+
+=========  ===================  ==============================================
+Kind       Cell                 Use in a fix
+=========  ===================  ==============================================
+``nand2``  ``sg13g2_nand2_2``   qualify a condition, an and with ``inv``
+``nor2``   ``sg13g2_nor2_2``    combine two conditions, an or with ``inv``
+``inv``    ``sg13g2_inv_2``     invert a polarity
+``buf``    ``sg13g2_buf_2``     repeat a net that a fix lengthens
+``mux2``   ``sg13g2_mux2_1``    select between two sources
+``xor2``   ``sg13g2_xor2_1``    flip or compare a bit
+``xnor2``  ``sg13g2_xnor2_1``   compare a bit
+``a22oi``  ``sg13g2_a22oi_1``   and-or of two terms, as synthesis builds them
+``o21ai``  ``sg13g2_o21ai_1``   or-and with one term
+``dfrbp``  ``sg13g2_dfrbp_1``   a new state bit with reset, without scan
+=========  ===================  ==============================================
+
+The simple gates have twice the smallest drive, because a reused spare
+usually drives a wire longer than the one it replaces.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Two rules set the number of groups, and both work on the placed cells, so
+they follow the design if its size changes.
+
+* Coverage. The core is cut into tiles of 200 um, and every tile with rows
+  outside the SRAM strips and the macro channels gets one group, in the
+  least crowded spot within 80 um of its center. Every point of the array
+  is then within 300 um (Manhattan) of a spare of each kind.
+* Control units. Each window (``g_frame[i].u_window``) and the sequencer
+  (``u_sequencer``) get one more group for every 250 of their cells, and at
+  least eight. These units hold the frame, border and lane scheduling, so a
+  late fix is most likely there. The lanes, the accumulator and the
+  normalizer are regular arithmetic and get coverage only. A unit's groups
+  are spread by cutting its placed cells in two along the longer side of
+  their spread, with the groups shared in proportion, until each part has
+  one group, which stands at the part's median.
+
+The SRAM strips, with their halos and pin zones, hold no spares, because
+the line buffers' paths to and from the macros have no slack for a cell
+pushed aside. A fix in a line buffer uses the spares at the strip's edge,
+up to about 620 um away.
+
+===================================  ======  =====================
+Rule                                 Groups  Spares and ties
+===================================  ======  =====================
+coverage                                 95  950 and 950
+``g_frame[0].u_window`` (6,954)          28  280 and 280
+``g_frame[1].u_window`` (5,954)          24  240 and 240
+``u_sequencer`` (1,086)                   8  80 and 80
+all                                     155  1,550 and 1,550
+===================================  ======  =====================
+
+The groups are made at the end of the global placement stage, after the
+scan chains are stitched (``flow/spares.tcl``). Each group is fixed on legal
+sites, so the legalizer places the function's cells around it and no later
+repair or tree step can move it. The gates, the tie cells and the tie nets
+are ``dont_touch``. The flip-flops are not, because the tree builder stops
+on a ``dont_touch`` register, and their fixed place and ``dont_touch`` tie
+net keep them as they are instead. ``reports/spare_groups.txt`` lists every
+group with its rule and its lower left corner.
+
+Names
+~~~~~
+
+===========================  ==================================================
+Object                       Name
+===========================  ==================================================
+spare cell                   ``spare_<kind>_<n>``, for example ``spare_mux2_45``
+its tie cell                 ``spare_tie_<n>``, with the spare's ``<n>``
+tie net                      ``spare_tie_<n>_net``
+===========================  ==================================================
+
+``<n>`` counts every spare of the block once, so ``get_cells spare_*`` in
+the timer or a name match in the database finds them all, and
+``spare_<kind>_*`` finds one kind. Every figure of the block counts them
+apart from the function's cells: cells, area and utilization
+(``make spares``), flip-flops behind clock gates (``make gated``), scan
+chains and scan flip-flops (``make scan-sim``, ``make check``).
+The routed netlist and the LVS netlist contain them, as the GDS does, and
+no view has a pin of them.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A fix with spares changes the signal wiring alone, Metal1 to Metal5 and the
+vias Via1 to Via4. The cells, their contacts and every layer below Metal1
+stay as they are, and so does the supply grid. It is made on the routed
+database as follows.
+
+1. Pick the nearest free spare of each kind that the fix needs, by name and
+   location.
+2. Lift ``dont_touch`` from the spare and its tie net, and cut the tie from
+   every input that the fix uses: those pins leave ``spare_tie_<n>_net``
+   and join the function's nets. Inputs that the fix does not use stay on
+   the tie.
+3. Move the load from its old driver to the spare's output.
+4. For a flip-flop, ``CLK`` joins a leaf net of the register tree near it
+   whose buffer drives fewer than eight pins, since the library's fanout
+   limit of 8 binds the clock nets too. ``RESET_B`` joins the synchronized
+   reset net of the unit, and ``D`` the new logic.
+5. Route only the touched nets again and time the block in sign-off. No
+   repair that adds, moves or resizes a cell may run, since it would change
+   the layers below Metal1.
+6. Rename each spare that is put to use after the function it now serves.
+   A name is in no mask, and the spare counts and checks then treat the
+   cell as the function's.
+
 Frame-store DMA
 ---------------
 

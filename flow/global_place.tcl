@@ -188,4 +188,7 @@ foreach order $chains {
 }
 puts "scan chains: [join [lmap order $chains {llength $order}] {, }] flip-flops"
 
+# spare cells, after the chains so that none joins one
+source flow/spares.tcl
+
 write_db $::env(DB_OUT)

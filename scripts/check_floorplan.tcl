@@ -226,7 +226,7 @@ set flops 0
 set bad_enable 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[dict exists $scan_of $name]} { incr plain_flops }
+  if {[dict exists $scan_of $name] && ![string match spare_* [$inst getName]]} { incr plain_flops }
   if {$name in $scan_masters || $name eq $clock_gate_master} {
     if {$name in $scan_masters} { incr flops }
     if {[source_of [[$inst findITerm SCE] getNet]] ne $scan_enable} { incr bad_enable }

@@ -33,6 +33,8 @@ proc clock_source {net} {
 set total 0
 set gated 0
 set macros 0
+set spares 0
+set spares_clocked 0
 set sources [dict create]
 set ungated [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -40,6 +42,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     incr macros
+    continue
+  }
+
+  # spare flip-flops, whose clock must stay on its tie cell
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    if {![string match sg13g2_tie* [clock_source [$iterm getNet]]]} {
+      puts "spare [$inst getName] clocked from [clock_source [$iterm getNet]]"
+      incr spares_clocked
+    }
     continue
   }
   incr total
@@ -68,9 +80,10 @@ if {[info exists shown]} {
   }
 }
 puts "$macros macro clock pins left out"
+puts "$spares spare flip-flops left out, $spares_clocked of them with a clock"
 set share [expr {$total ? 100.0 * $gated / $total : 0.0}]
 puts [format "%d of %d flip-flops behind %s, %.1f%% (limit 90%%)" $gated $total $clock_gate_master $share]
-if {$total == 0 || $share < 90.0} {
+if {$total == 0 || $share < 90.0 || $spares_clocked} {
   puts "CLOCK GATING FAIL"
   exit 1
 }

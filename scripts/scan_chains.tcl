@@ -10,9 +10,12 @@ set plain_masters [dict keys [dict create {*}$scan_cells]]
 set scan_masters [dict values [dict create {*}$scan_cells]]
 set flop_count 0
 set plain_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $scan_masters} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isSequential]} { incr spare_count }
+  } elseif {$master in $scan_masters} {
     incr flop_count
   } elseif {$master in $plain_masters} {
     incr plain_count
@@ -85,6 +88,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $out
 
 puts "$traced of $flop_count scan flip-flops on the chains, $plain_count flip-flops without scan"
+puts "$spare_count spare flip-flops without scan left out"
 if {$traced != $flop_count || $plain_count} {
   incr failures
 }
