@@ -28,7 +28,9 @@ gatesyn ref --top "$TOP" --lib "$SLOW_LIB" --lib "$SRAM_SLOW_LIB" --remove-port 
   --threads "$THREADS" --findings "$work/in/ref.findings" -o "$work/in/ref.v" \
   -I "$repo/$RTL_INCLUDE" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# netlist copies with scan_out turned into an inner wire
+# netlist copies with scan_out turned into an inner wire, and without the spare cells
+# A spare register has no partner in synthesis, and the search stops at it. Spares are dropped only while every
+# pin of theirs is on a spare tie net, so a spare that a change has put to use stops the check here.
 for pair in "$EQUIV_SYNTH:synth.v" "$netlist:netlist.v"; do
   python3 - "${pair%:*}" "$work/in/${pair##*:}" <<'PYTHON'
 import re
@@ -41,6 +43,19 @@ body = text[header_end:]
 body, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", body, count=1, flags=re.M)
 if count != 1:
     sys.exit("no scan_out port in " + sys.argv[1])
+spare = re.compile(r"^\s*\w+\s+(spare_\w+)\s*\((.*?)\);\n", re.M | re.S)
+tie_net = re.compile(r"spare_tie_\d+_net$")
+used = []
+for match in spare.finditer(body):
+    nets = re.findall(r"\.\w+\(([^()]*)\)", match.group(2))
+    if not all(tie_net.match(net.strip()) for net in nets):
+        used.append(match.group(1))
+if used:
+    sys.exit("spare cells on function nets in %s: %s" % (sys.argv[1], " ".join(used[:8])))
+body, spares = spare.subn("", body)
+body = re.sub(r"^\s*wire\s+spare_tie_\d+_net;\n", "", body, flags=re.M)
+if spares:
+    print("equivalence: %d spare cells left out of %s" % (spares, sys.argv[1]))
 open(sys.argv[2], "w").write(header + body)
 PYTHON
 done
