@@ -14,7 +14,7 @@ set spare_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
-    if {[[$inst getMaster] isSequential]} { incr spare_count }
+    if {$master in $plain_masters} { incr spare_count }
   } elseif {$master in $scan_masters} {
     incr flop_count
   } elseif {$master in $plain_masters} {

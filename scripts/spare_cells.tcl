@@ -258,7 +258,7 @@ dict for {n entry} $spares {
   dict set unit_spare_area $unit [expr {[value_or $unit_spare_area $unit 0.0] + $pair_area}]
 }
 
-puts [format "%-24s %8s %12s %8s %10s %7s" unit cells "area um2" spares "area um2" share]
+puts [format "%-24s %8s %12s %8s %10s %7s" unit cells "area um2" spare "area um2" share]
 foreach unit [lsort [dict keys [dict merge $unit_cells $unit_spares]]] {
   set count [value_or $unit_cells $unit 0]
   set spare_count [value_or $unit_spares $unit 0]
