@@ -242,7 +242,8 @@ they follow the design if its size changes.
 * Coverage. The core is cut into tiles of 200 um, and every tile with rows
   outside the SRAM strips and the macro channels gets one group, in the
   least crowded spot within 80 um of its center. Every point of the array
-  is then within 300 um (Manhattan) of a spare of each kind.
+  is then within 300 um (Manhattan) of a spare of each kind, and
+  ``make spares`` fails beyond that.
 * Control units. Each window (``g_frame[i].u_window``) and the sequencer
   (``u_sequencer``) get one more group for every 250 of their cells, and at
   least eight. These units hold the frame, border and lane scheduling, so a
@@ -266,6 +267,9 @@ coverage                                 95  950 and 950
 ``u_sequencer`` (1,086)                   8  80 and 80
 all                                     155  1,550 and 1,550
 ===================================  ======  =====================
+
+The groups take 35,716 um2, 0.74% of the core, which brings the routed
+utilization from 68.38% to 69.12% (run r24).
 
 The groups are made at the end of the global placement stage, after the
 scan chains are stitched (``flow/spares.tcl``). Each group is fixed on legal

@@ -207,3 +207,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r23_global_route_overflow`
+   * - r24
+     - 17f3d00 (flow of 7430dcc with spare cells), from the release's power grid
+     - GDS, own checks, views, ten sign-off groups
+     - 124,718 (synthesis), 3,100 spare and tie cells
+     - +0.046 (sign-off, and flow equal)
+     - 0
+     - +0.033 (sign-off)
+     - 840 tracks
+     - 0
+     - 4.912
+     - :doc:`r24_spare_cells`
