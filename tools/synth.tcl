@@ -15,8 +15,10 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_f
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-# a gate costs about as much as five flip-flops, so small enables keep their multiplexer
-set_clock_gating -cells $::env(CLOCK_GATE) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+# A gate costs about as much as five flip-flops, so small enables keep their multiplexer. The buffers behind a gate
+# cost no area, so each enable gets one gate and the clock tree builds its fan-out, where by drive alone the gates
+# were split eight flip-flops apiece and each clocked its latch every cycle.
+set_clock_gating -cells $::env(CLOCK_GATE) -min_bits $::env(CLOCK_GATE_MIN_BITS) -free_trees
 
 # modules that layout places by name
 if {$::env(KEEP_MODULES) ne ""} {
@@ -42,7 +44,8 @@ close $copy
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $synth_sdc
 
 # build and write
-synthesize -stages $out_dir/hints
+# A weight of power turns on the gating above and prices switching in the choice of cells.
+synthesize -stages $out_dir/hints -power 1
 report_results
 report_cell_usage -flat
 write_register_record -flat $out_dir/registers.tsv
