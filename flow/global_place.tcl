@@ -105,8 +105,44 @@ proc has_reset {inst} {
 }
 
 set chains {}
+proc reset_count {slice} {
+  set found 0
+  foreach flop $slice { incr found [has_reset [lindex $flop 2]] }
+  return $found
+}
+set slices {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set slice [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+  lappend slices [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+}
+
+# a slice without a reset flip-flop trades its last flip-flop for the nearest reset one of a slice that has more
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {[reset_count [lindex $slices $chain]] > 0} continue
+  set xs [lmap flop [lindex $slices $chain] {lindex $flop 0}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set best ""
+  for {set other 0} {$other < $scan_chains} {incr other} {
+    if {$other == $chain || [reset_count [lindex $slices $other]] < 2} continue
+    set index 0
+    foreach flop [lindex $slices $other] {
+      if {[has_reset [lindex $flop 2]]} {
+        set x [lindex $flop 0]
+        set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $index] }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} { error "chain $chain holds no reset flip-flop, and no other slice can give one" }
+  lassign $best - other index
+  set given [lindex $slices $other $index]
+  lset slices $other $index [lindex $slices $chain end]
+  lset slices $chain end $given
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set slice [lindex $slices $chain]
   set half [expr {[llength $slice] / 2}]
   set order {}
   foreach part [list [lrange $slice 0 [expr {$half - 1}]] [lrange $slice $half end]] direction {1 -1} {
