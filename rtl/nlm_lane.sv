@@ -65,7 +65,6 @@ module nlm_lane
         magnitude[i] <= forward[PIXEL_BITS] ? backward : forward[PIXEL_BITS-1:0];
       end
       code_2 <= cand_code;
-      scale_2 <= scale;
       center_2 <= cand_patch[4];
     end
   end
@@ -82,7 +81,6 @@ module nlm_lane
         square[i] <= SQUARE_BITS'(magnitude[i]) * SQUARE_BITS'(magnitude[i]);
       end
       code_3 <= code_2;
-      scale_3 <= scale_2;
       center_3 <= center_2;
     end
   end
@@ -102,7 +100,6 @@ module nlm_lane
       end
       ssd <= total;
       code_4 <= code_3;
-      scale_4 <= scale_3;
       center_4 <= center_3;
     end
   end
@@ -117,7 +114,6 @@ module nlm_lane
     if (valid[3]) begin
       product_low <= SSD_BITS'((PART_BITS'(ssd) * PART_BITS'(code_4[CODE_HALF-1:0])) >> CODE_HALF);
       product_high <= PART_BITS'(ssd) * PART_BITS'(code_4[CODE_BITS-1:CODE_HALF]);
-      scale_5 <= scale_4;
       center_5 <= center_4;
     end
   end
@@ -138,8 +134,40 @@ module nlm_lane
       end else begin
         distance <= quotient[DISTANCE_BITS-1:0];
       end
-      scale_6 <= scale_5;
       center_6 <= center_5;
+    end
+  end
+
+  // scale through the stages
+  // The scale holds for a whole frame, so each stage loads it only where it differs from the stage before. Loading
+  // an equal value changes nothing, and the stages' clock gates then stay shut.
+  always_ff @(posedge lane_clk) begin
+    if (issue_valid && scale_2 != scale) begin
+      scale_2 <= scale;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (valid[1] && scale_3 != scale_2) begin
+      scale_3 <= scale_2;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (valid[2] && scale_4 != scale_3) begin
+      scale_4 <= scale_3;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (valid[3] && scale_5 != scale_4) begin
+      scale_5 <= scale_4;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (valid[4] && scale_6 != scale_5) begin
+      scale_6 <= scale_5;
     end
   end
 
