@@ -215,10 +215,17 @@ clock-report: $(FINAL)/chebec_nlm.def
 	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
 
+# register clock arrivals on the estimates against the extracted wires of the same routed tree
+ESTIMATE_DB ?= $(BUILD)/10_eco.odb
+ESTIMATE_SPEF_DIR ?= $(FINAL)
+clock-estimate:
+	DB_IN=$(ESTIMATE_DB) SDC=constraints/func.sdc SPEF_DIR=$(ESTIMATE_SPEF_DIR) REPORTS=$(REPORTS) \
+	  $(PNR_RUN) scripts/clock_estimate.tcl
+
 clock: $(BUILD)/7_clock_tree.odb
 route: $(BUILD)/10_eco.odb
 final: $(FINAL)/chebec_nlm.def clock-report
-.PHONY: clock route final clock-report
+.PHONY: clock route final clock-report clock-estimate
 
 # operands of the previous-frame lanes held through spatial-only frames, on the RTL
 QUIET_DIR := build/quiet
