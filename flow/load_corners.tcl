@@ -15,6 +15,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# wire estimates fitted to the extraction
+# The platform prices wires at up to 2.5 ohm/um and a via cut at 2 ohm, where the kit's extraction reads 0.44 and 20,
+# so trees balanced on its values run late on long wires and early on short nets with many vias.
+foreach {corner rc_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set scale [expr {[dict get $rc_corner_scales $rc_corner] * 1e-6}]
+  foreach {layer ohms attofarads} $layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$attofarads * $scale}]
+  }
+  dict for {layer ohms} $cut_resistance {
+    if {$layer ne "Cont"} { set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms * 1e-3}] }
+  }
+  lassign $signal_wire_rc ohms attofarads
+  set_wire_rc -corner $corner -signal -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$attofarads * $scale}]
+  lassign $clock_wire_rc ohms attofarads
+  set_wire_rc -corner $corner -clock -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$attofarads * $scale}]
+}
 set_routing_layers -signal $route_layers
 set_dont_use $dont_use
 

@@ -119,6 +119,11 @@ set eco_cap_margin 20
 # parasitics
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set rc_corner_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+# Estimates before routing, fitted by scripts/wire_rc.py to the extracted routed block of release 1.0: ohm and aF per
+# micron at nominal capacitance, which each corner scales as extraction does. Vias take cut_resistance.
+set layer_rc {Metal2 0.44 125 Metal3 0.44 172 Metal4 0.44 161 Metal5 0.44 156}
+set signal_wire_rc {0.44 162}
+set clock_wire_rc {0.44 122}
 
 # checks
 set repair_allowance 0.06
