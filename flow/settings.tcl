@@ -92,8 +92,9 @@ set sram_clock_aim 0.5
 set sram_branch_buffer sg13g2_buf_16
 set sram_branch_step 500.0
 set hold_margin 0.1
-# the router timer reads up to 0.3 ns better than extracted wires on long nets
-set setup_margin 0.15
+# At global route the estimates read the worst paths 0.3 to 0.4 ns worse than extraction does, so repair before
+# routing aims at no margin, and the repair on extracted wires keeps its own.
+set setup_margin 0.0
 
 # global route
 # Metal2 is cut by 0.55 more where cells stand, which leaves 5 of its 15 tracks in a gcell for their pins. The die
