@@ -10,9 +10,8 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
-# unit clock gates beside the root
-# A gate on the clock port that drives further gates is a unit's gate. These stand in the free band just west of
-# the south lane region, next to the clock pin, so that a unit's whole subtree is stopped at its trunk.
+# unit clock gates
+# A gate on the clock port that drives further gates is a unit's gate.
 set clock_net [[$block findBTerm clk] getNet]
 set unit_gates {}
 foreach iterm [$clock_net getITerms] {
@@ -26,26 +25,54 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-set core [$block getCoreArea]
-set zone_right [expr {[$core xMin] + [dbu $band_width]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set x [expr {$zone_right - [dbu $root_zone_gap]}]
-set y [$core yMin]
-foreach gate $unit_gates {
-  set width [[$gate getMaster] getWidth]
-  set x [expr {$x - $width - 2 * $site_width}]
-  if {$x < [$core xMin] + [dbu 20.0]} {
-    set x [expr {$zone_right - [dbu $root_zone_gap] - $width - 2 * $site_width}]
-    set y [expr {$y + $row_height}]
+proc clock_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  return $loads
+}
+
+# middle of a gate's loads, and their span (width plus height)
+proc load_middle {loads} {
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc move_gate {gate x y} {
   if {[$gate getGroup] ne "NULL"} { [$gate getGroup] removeInst $gate }
-  $gate setLocation $x $y
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
   $gate setPlacementStatus PLACED
 }
-puts "unit clock gates beside the root: [llength $unit_gates]"
+
+# register gates amid their flip-flops
+# The placer put register gates beside their enable logic, 49 um from their flip-flops at the median. Moved to the
+# middle of them, a gate drives its flip-flops itself where they span no more than direct_gate_span, so that its
+# branch has no tree cells.
+set direct_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master || $inst in $unit_gates} continue
+  set loads [clock_loads $inst]
+  set flops [lmap iterm $loads {expr {[[$iterm getInst] findITerm Q] ne "NULL"}}]
+  if {![llength $loads] || 0 in $flops} continue
+  lassign [load_middle $loads] x y span
+  move_gate $inst $x $y
+  if {$span <= [dbu $direct_gate_span]} { lappend direct_nets [[$inst findITerm GCLK] getNet] }
+}
+
+# unit gates amid their register gates
+# Each unit's gate stands in the middle of the gates that it drives, so that the units share one ungated trunk and
+# no unit runs a gated branch of its own from the clock pin.
+foreach gate $unit_gates {
+  lassign [load_middle [clock_loads $gate]] x y
+  move_gate $gate $x $y
+}
 detailed_placement
+foreach net $direct_nets { set_dont_touch [get_nets [$net getName]] }
+puts "unit clock gates amid their units: [llength $unit_gates]"
+puts "register gates that drive their flip-flops: [llength $direct_nets]"
 
 # SRAM clock pins off the register tree
 # The macros get a branch of their own after the register tree is built.
@@ -60,7 +87,7 @@ foreach inst [$block getInsts] {
 # register tree
 # Liberty's fanout limit of 8 binds the clock nets too, so every cluster is held to it.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew -apply_ndr none
+  -max_slew $cts_leaf_slew -max_skew $cts_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -268,6 +295,26 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 timing_summary clock_tree $::env(REPORTS)/clock_tree_summary.txt
+
+# spacing rule on the upper levels
+# The nets between tree cells toggle in every cycle and carry half of the clock wire. Double spacing takes about 5%
+# off their capacitance. The rule comes after repair, which stops on clock nets that have one.
+create_ndr -name clock_spacing -spacing *2 -width *1
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set upper 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [$master getName] eq $clock_gate_master} { set upper 0 }
+    if {[$iterm isInputSignal] && ([$master isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} { set upper 0 }
+  }
+  if {$upper} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr spaced
+  }
+}
+puts "clock nets with double spacing: $spaced"
 report_clock_latency
 report_design_area
 write_db $::env(DB_OUT)

@@ -78,12 +78,16 @@ set layer_adjustment 0.3
 set mouth_window 120.0
 
 # clock tree
-set root_zone_gap 5.0
 set cts_cluster_size 8
-# The flip-flops behind one register clock gate span 113 um (width plus height) at the median, so a cluster of
-# that span takes a gate's flip-flops under one leaf buffer.
-set cts_cluster_diameter 120.0
+# Flip-flops' clock power changes by 1% up to a clock slew of 0.33 ns in the typical library, so leaves aim at
+# 0.25 ns rather than the library's pace of 84 ps and take more flip-flops each, over the span of the gates'
+# flip-flops at the 75th percentile.
+set cts_leaf_slew 0.25
+set cts_cluster_diameter 200.0
 set cts_max_skew 0.25
+# A register gate drives its flip-flops (8 at most) itself over up to this span (width plus height), which takes in
+# 85% of the gates, at up to 0.6 ns of slew at the slow corner.
+set direct_gate_span 300.0
 set sram_clock_lead 0.3
 # the branch aims past the lead that the read path needs, for the timer that sign-off uses
 set sram_clock_aim 0.5
