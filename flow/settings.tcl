@@ -86,8 +86,9 @@ set cts_leaf_slew 0.25
 set cts_cluster_diameter 200.0
 set cts_max_skew 0.25
 # A register gate drives its flip-flops (8 at most) itself over up to this span (width plus height), which takes in
-# 85% of the gates, at up to 0.6 ns of slew at the slow corner.
-set direct_gate_span 300.0
+# 81% of the gates at up to 0.52 ns of slew at the slow corner. Wider spans gave gates slow, load-dependent delays
+# that cost more balancing cells above them than they saved below.
+set direct_gate_span 250.0
 set sram_clock_lead 0.3
 # the branch aims past the lead that the read path needs, for the timer that sign-off uses
 set sram_clock_aim 0.5
