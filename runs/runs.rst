@@ -218,3 +218,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r24_spare_cells`
+   * - r22
+     - 9a5e6f3 RTL, flow of the r22 record
+     - GDS, clock report, own power check, sign-off slack and electrical
+     - 124,718 (synthesis)
+     - +0.294 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 1,259 tracks
+     - 0
+     - 4.912
+     - :doc:`r22_clock_tree`
