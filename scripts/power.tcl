@@ -213,9 +213,11 @@ proc trace_clock {net driver gate} {
   }
 }
 trace_clock $clock_net "" ""
+# spare flip-flops have their clock pins tied, off the tree
 set unreached 0
 foreach register [all_registers -edge_triggered -cells] {
-  if {![is_macro $register] && ![dict exists $flop_gate [get_full_name $register]]} {
+  set name [get_full_name $register]
+  if {![is_macro $register] && ![string match spare_* $name] && ![dict exists $flop_gate $name]} {
     incr unreached
   }
 }
