@@ -296,25 +296,6 @@ check_placement
 estimate_parasitics -placement
 timing_summary clock_tree $::env(REPORTS)/clock_tree_summary.txt
 
-# spacing rule on the upper levels
-# The nets between tree cells toggle in every cycle and carry half of the clock wire. Double spacing takes about 5%
-# off their capacitance. The rule comes after repair, which stops on clock nets that have one.
-create_ndr -name clock_spacing -spacing *2 -width *1
-set spaced 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set upper 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && [$master getName] eq $clock_gate_master} { set upper 0 }
-    if {[$iterm isInputSignal] && ([$master isBlock] || [[$iterm getInst] findITerm Q] ne "NULL")} { set upper 0 }
-  }
-  if {$upper} {
-    assign_ndr -ndr clock_spacing -net [$net getName]
-    incr spaced
-  }
-}
-puts "clock nets with double spacing: $spaced"
 report_clock_latency
 report_design_area
 write_db $::env(DB_OUT)
