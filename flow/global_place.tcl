@@ -77,8 +77,8 @@ foreach macro [$block getInsts] {
 }
 puts "capture registers placed at macro pins: $captured"
 
-# timing-driven global placement
-global_placement -timing_driven -density $place_density
+# timing- and routability-driven global placement
+global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains
 # The flip-flops are cut into equal vertical slices by placement, one chain each. A chain runs up the west half
