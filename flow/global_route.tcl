@@ -47,10 +47,14 @@ timing_summary global_route $::env(REPORTS)/global_route_before_repair.txt
 
 # repair on global routes
 # The repair runs in every case, because its setup and hold margins are wanted where every end already meets.
+# Only the nets that it changes are routed again, because a full second route put the overflow back in places
+# that the first had cleared.
+global_route -start_incremental
 repair_timing -setup -skip_remap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -guide_file $::env(GUIDE) -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose
+global_route -end_incremental
+write_guides $::env(GUIDE)
 estimate_parasitics -global_routing
 timing_summary global_route $::env(REPORTS)/global_route_summary.txt
 report_design_area
