@@ -49,8 +49,8 @@ proc move_gate {gate x y} {
 
 # register gates amid their flip-flops
 # The placer put register gates beside their enable logic, 49 um from their flip-flops at the median. Moved to the
-# middle of them, a gate drives its flip-flops itself where they span no more than direct_gate_span, so that its
-# branch has no tree cells.
+# middle of them, a gate drives its flip-flops itself where they are no more than the fanout limit and span no
+# more than direct_gate_span, so that its branch has no tree cells.
 set direct_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master || $inst in $unit_gates} continue
@@ -59,7 +59,9 @@ foreach inst [$block getInsts] {
   if {![llength $loads] || 0 in $flops} continue
   lassign [load_middle $loads] x y span
   move_gate $inst $x $y
-  if {$span <= [dbu $direct_gate_span]} { lappend direct_nets [[$inst findITerm GCLK] getNet] }
+  if {[llength $loads] <= $cts_cluster_size && $span <= [dbu $direct_gate_span]} {
+    lappend direct_nets [[$inst findITerm GCLK] getNet]
+  }
 }
 
 # unit gates amid their register gates
