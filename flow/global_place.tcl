@@ -105,9 +105,14 @@ proc has_reset {inst} {
 }
 
 set chains {}
-proc reset_count {slice} {
+# A chain ends on a valid bit of a pipeline, which the reset clears and which loads only known values after it.
+proc chain_end {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  expr {[has_reset $inst] && [string match *.valid* $name] && ![string match *reset_sync* $name]}
+}
+proc end_count {slice} {
   set found 0
-  foreach flop $slice { incr found [has_reset [lindex $flop 2]] }
+  foreach flop $slice { incr found [chain_end [lindex $flop 2]] }
   return $found
 }
 set slices {}
@@ -115,18 +120,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend slices [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
 }
 
-# a slice without a reset flip-flop trades its last flip-flop for the nearest reset one of a slice that has more
+# a slice without such a bit trades its last flip-flop for the nearest one of a slice that has more
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  if {[reset_count [lindex $slices $chain]] > 0} continue
+  if {[end_count [lindex $slices $chain]] > 0} continue
   set xs [lmap flop [lindex $slices $chain] {lindex $flop 0}]
   set low [tcl::mathfunc::min {*}$xs]
   set high [tcl::mathfunc::max {*}$xs]
   set best ""
   for {set other 0} {$other < $scan_chains} {incr other} {
-    if {$other == $chain || [reset_count [lindex $slices $other]] < 2} continue
+    if {$other == $chain || [end_count [lindex $slices $other]] < 2} continue
     set index 0
     foreach flop [lindex $slices $other] {
-      if {[has_reset [lindex $flop 2]]} {
+      if {[chain_end [lindex $flop 2]]} {
         set x [lindex $flop 0]
         set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $index] }
@@ -134,7 +139,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr index
     }
   }
-  if {$best eq ""} { error "chain $chain holds no reset flip-flop, and no other slice can give one" }
+  if {$best eq ""} { error "chain $chain holds no valid bit to end on, and no other slice can give one" }
   lassign $best - other index
   set given [lindex $slices $other $index]
   lset slices $other $index [lindex $slices $chain end]
@@ -160,18 +165,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   # each chain ends on a reset valid bit of a pipeline, so that scan_out is known after reset in operation, and
   # never on a synchronizer stage
-  # Other reset registers can load unknown data from registers without reset, as the read enable of a line buffer
-  # did in the netlist simulation.
-  set position -1
-  foreach pattern {*.valid* *} {
-    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-      set inst [lindex $order $position]
-      set name [string map {\\ {}} [$inst getName]]
-      if {[has_reset $inst] && [string match $pattern $name] && ![string match *reset_sync* $name]} break
-    }
-    if {$position >= 0} break
-  }
-  if {$position < 0} { error "chain $chain holds no reset flip-flop" }
+  # Other reset registers can load unknown data from registers without reset, as a line buffer's read enable and bus
+  # turn did in netlist simulations.
+  set position [llength $order]
+  while {[incr position -1] >= 0 && ![chain_end [lindex $order $position]]} {}
+  set inst [lindex $order $position]
   set order [concat [lreplace $order $position $position] [list $inst]]
   lappend chains $order
 }
