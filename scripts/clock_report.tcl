@@ -65,6 +65,40 @@ foreach corner {slow fast} {
     lappend failures "no clock tree: every register has the same arrival at the $corner corner"
   }
 }
+# local skew on the ten worst setup paths at the slow corner and the ten worst hold paths at the fast one
+proc clock_pin {pin} {
+  if {[get_property $pin is_port]} { return "" }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  foreach candidate {CLK A_CLK} {
+    set found [get_pins -quiet "$name/$candidate"]
+    if {[llength $found]} { return $found }
+  }
+  return ""
+}
+puts $out [format "%-6s %-5s %8s %8s %8s %8s  %s" corner check slack launch capture skew endpoint]
+# Recovery and removal checks at reset pins and paths from ports are left out.
+foreach {corner delay check} {slow max setup fast min hold} {
+  set count 0
+  set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 40 -sort_by_slack]
+  foreach path [lsort -real -index 1 [lmap path $paths {list $path [get_property $path slack]}]] {
+    set path [lindex $path 0]
+    if {$count == 10} break
+    set launch [clock_pin [get_property $path startpoint]]
+    set capture [clock_pin [get_property $path endpoint]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$launch eq "" || $capture eq "" || [string match */RESET_B $endpoint]} continue
+    set early [pin_latency $launch $corner]
+    set late [pin_latency $capture $corner]
+    if {$early eq "" || $late eq ""} {
+      lappend failures "no clock arrival on the path to $endpoint, $corner corner"
+      continue
+    }
+    puts $out [format "%-6s %-5s %8.3f %8.3f %8.3f %8.3f  %s" $corner $check [get_property $path slack] \
+      $early $late [expr {$late - $early}] $endpoint]
+    incr count
+  }
+  if {!$count} { lappend failures "no register path for local skew at the $corner corner" }
+}
 foreach failure $failures { puts $out "FAIL $failure" }
 close $out
 puts [exec cat $::env(REPORTS)/clock_report.txt]
