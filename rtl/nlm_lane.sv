@@ -140,33 +140,44 @@ module nlm_lane
 
   // scale through the stages
   // The scale holds for a whole frame, so each stage loads it only where it differs from the stage before. Loading
-  // an equal value changes nothing, and the stages' clock gates then stay shut.
-  always_ff @(posedge lane_clk) begin
-    if (issue_valid && scale_2 != scale) begin
+  // an equal value changes nothing, and the stages' clock gates then stay shut. The reset gives the comparison a
+  // known value, without which a four-state simulation from X never loads the stage.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_2 <= '0;
+    end else if (issue_valid && scale_2 != scale) begin
       scale_2 <= scale;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (valid[1] && scale_3 != scale_2) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_3 <= '0;
+    end else if (valid[1] && scale_3 != scale_2) begin
       scale_3 <= scale_2;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (valid[2] && scale_4 != scale_3) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_4 <= '0;
+    end else if (valid[2] && scale_4 != scale_3) begin
       scale_4 <= scale_3;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (valid[3] && scale_5 != scale_4) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_5 <= '0;
+    end else if (valid[3] && scale_5 != scale_4) begin
       scale_5 <= scale_4;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (valid[4] && scale_6 != scale_5) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_6 <= '0;
+    end else if (valid[4] && scale_6 != scale_5) begin
       scale_6 <= scale_5;
     end
   end
