@@ -48,20 +48,17 @@ proc move_gate {gate x y} {
 }
 
 # register gates amid their flip-flops
-# The placer put register gates beside their enable logic, 49 um from their flip-flops at the median. Moved to the
-# middle of them, a gate drives its flip-flops itself where they are no more than the fanout limit and span no
-# more than direct_gate_span, so that its branch has no tree cells.
-set direct_nets {}
+# The placer put register gates beside their enable logic, 49 um from their flip-flops at the median. Each gate
+# moves to the middle of its flip-flops, at the root of its own subtree. No gate drives its flip-flops without a
+# tree: a gate holds eight flip-flops or more, and eight on one gate reached 146 to 165 ps of clock slew at the
+# typical corner, over sign-off's 150 ps.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master || $inst in $unit_gates} continue
   set loads [clock_loads $inst]
   set flops [lmap iterm $loads {expr {[[$iterm getInst] findITerm Q] ne "NULL"}}]
   if {![llength $loads] || 0 in $flops} continue
-  lassign [load_middle $loads] x y span
+  lassign [load_middle $loads] x y
   move_gate $inst $x $y
-  if {[llength $loads] <= $cts_cluster_size && $span <= [dbu $direct_gate_span]} {
-    lappend direct_nets [[$inst findITerm GCLK] getNet]
-  }
 }
 
 # unit gates amid their register gates
@@ -72,9 +69,7 @@ foreach gate $unit_gates {
   move_gate $gate $x $y
 }
 detailed_placement
-foreach net $direct_nets { set_dont_touch [get_nets [$net getName]] }
 puts "unit clock gates amid their units: [llength $unit_gates]"
-puts "register gates that drive their flip-flops: [llength $direct_nets]"
 
 # SRAM clock pins off the register tree
 # The macros get a branch of their own after the register tree is built.

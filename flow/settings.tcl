@@ -79,16 +79,13 @@ set mouth_window 120.0
 
 # clock tree
 set cts_cluster_size 8
-# Flip-flops' clock power changes by 1% up to a clock slew of 0.33 ns in the typical library, so leaves aim at
-# 0.25 ns rather than the library's pace of 84 ps and take more flip-flops each, over the span of the gates'
-# flip-flops at the 75th percentile.
-set cts_leaf_slew 0.25
+# Flip-flops' clock power changes by 1% up to a clock slew of 0.33 ns in the typical library, so leaves aim at a
+# slow clock edge and take more flip-flops each, over the span of the gates' flip-flops at the 75th percentile.
+# Sign-off bounds the clock slew at the registers to 150 ps at the typical corner, and leaves aimed at 0.25 ns at
+# the slow corner reached 148 ps there, so they aim at 0.22 ns.
+set cts_leaf_slew 0.22
 set cts_cluster_diameter 200.0
 set cts_max_skew 0.25
-# A register gate drives its flip-flops (8 at most) itself over up to this span (width plus height), which takes in
-# 81% of the gates at up to 0.52 ns of slew at the slow corner. Wider spans gave gates slow, load-dependent delays
-# that cost more balancing cells above them than they saved below.
-set direct_gate_span 250.0
 set sram_clock_lead 0.3
 # the branch aims past the lead that the read path needs, for the timer that sign-off uses
 set sram_clock_aim 0.5
