@@ -229,3 +229,25 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r22_clock_tree`
+   * - r26
+     - 3cac67b and the trials before it, RTL of the first scale change
+     - GDS, own power check and clock report of each trial
+     - 124,010 (synthesis)
+     - +0.208 (r26g, flow equal to sign-off)
+     - 0
+     - +0.098 (r26g, both modes)
+     - 1 tracks, 2 after repair (r26g)
+     - 0
+     - 4.912
+     - :doc:`r26_power_integration`
+   * - r27
+     - 614907b, clean checkout, eight threads
+     - GDS, own checks, views, equivalence, every sign-off check but drc
+     - 123,592 (synthesis), 3,100 spare and tie cells
+     - +0.316 (flow equal to sign-off)
+     - 0
+     - +0.103 (both modes)
+     - 7 tracks, 12 after repair
+     - 0
+     - 4.912
+     - :doc:`r27_release_1_1_layout`

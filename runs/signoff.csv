@@ -1,16 +1,16 @@
 name,figure,value
 chebec_nlm,bench_cycles_per_pixel,4.999
 chebec_nlm,bench_latency_cycles,39
-chebec_nlm,cell_area_um2,2.44865e+06
+chebec_nlm,cell_area_um2,2.42655e+06
 chebec_nlm,core_area_um2,4.8178e+06
 chebec_nlm,die_area_um2,4.91238e+06
 chebec_nlm,excepted_endpoints,6
 chebec_nlm,exceptions,6
-chebec_nlm,hold_slack_ns,0.022022
+chebec_nlm,hold_slack_ns,0.10326
 chebec_nlm,max_delays_ns,3
 chebec_nlm,period_ns,6.25
-chebec_nlm,power_mw,201.432
-chebec_nlm,setup_slack_ns,0.061767
-chebec_nlm,synth_cells,124706
-chebec_nlm,timed_endpoints,73735
-chebec_nlm,wire_length_um,8.54949e+06
+chebec_nlm,power_mw,178.822
+chebec_nlm,setup_slack_ns,0.316323
+chebec_nlm,synth_cells,123580
+chebec_nlm,timed_endpoints,71393
+chebec_nlm,wire_length_um,7.94095e+06
