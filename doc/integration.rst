@@ -5,9 +5,9 @@ Chebec-NLM integration
 frame-store DMA with its stream pins on the west edge, where the stream
 interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
-:doc:`interface`. The figures below come from the release layout, built by
-commit 9a5e6f3's flow and checked by the whole sign-off run r19; the README
-lists every target with its figure.
+:doc:`interface`. The figures below come from the layout of release 1.1, built
+from a clean checkout and checked in run r27; the README lists every target
+with its figure, beside those of release 1.0 (commit eb9d65d).
 
 Views
 -----
@@ -109,7 +109,7 @@ grid must connect to every strap from TopMetal2, which the block leaves
 entirely to the chip.
 
 The static IR drop inside the block, computed by sign-off with ideal supplies
-at the TopMetal1 pins and the workload's power, is 0.141% on VDD and 0.130% on VSS (run r19). Of the
+at the TopMetal1 pins and the workload's power, is 0.106% on VDD and 0.126% on VSS (run r27). Of the
 3% that the specification allows each rail, that leaves the rest to the
 chip's grid from its pads or bumps down to the block's straps.
 
@@ -125,7 +125,7 @@ clock that the chip delivers to the pin.
 
 The clock pin is on the south edge, and the block's own tree reaches its
 registers after the insertion delay below, measured from the pin on the
-routed block (``make clock-report``, nominal arrivals, run r18). The SRAM
+routed block (``make clock-report``, nominal arrivals, run r27). The SRAM
 clocks are deliberately earlier than the registers, because the SRAM read
 path needs the lead.
 
@@ -133,18 +133,18 @@ path needs the lead.
 Corner                   Registers, min to max     SRAM clock pins
                          (mean)
 =======================  ========================  ==========================
-slow (1.08 V, 125 C)     2.189 to 2.543 ns         1.600 to 1.757 ns
-                         (2.344 ns)
-fast (1.32 V, -40 C)     0.941 to 1.104 ns         0.714 to 0.795 ns
-                         (1.016 ns)
-typical (1.20 V, 25 C)   mean 1.502 ns (sign-off)  not measured
+slow (1.08 V, 125 C)     2.420 to 2.669 ns         1.635 to 1.901 ns
+                         (2.559 ns)
+fast (1.32 V, -40 C)     1.006 to 1.158 ns         0.722 to 0.881 ns
+                         (1.092 ns)
+typical (1.20 V, 25 C)   mean 1.626 ns (sign-off)                 not measured
 =======================  ========================  ==========================
 
 The port budgets count from the mean arrival at the registers, and the
 Liberty views carry the delay from the pin. The chip's tree must therefore
 clock the registers that talk to the block about the block's mean insertion
 delay later than the block's ``clk`` pin, or else budget the difference: a
-chip register clocked at the same time as the pin sees 2.34 ns less setup
+chip register clocked at the same time as the pin sees 2.56 ns less setup
 time on the block's inputs at the slow corner, and a register clocked at the
 block's mean arrival sees the budgets of Port timing.
 
@@ -269,7 +269,7 @@ all                                     155  1,550 and 1,550
 ===================================  ======  =====================
 
 The groups take 35,716 um2, 0.74% of the core, which brings the routed
-utilization from 68.38% to 69.12% (run r24).
+utilization from 67.27% to 68.01% (run r27).
 
 The groups are made at the end of the global placement stage, after the
 scan chains are stitched (``flow/spares.tcl``). Each group is fixed on legal
@@ -339,21 +339,23 @@ Power
 
 Three figures are handed over, from the project's own check (``make power``)
 on the routed netlist of the release layout: standard cells only, clock tree
-included, SRAM macros left out, typical corner (1.20 V, 25 C), parasitics of
+included, SRAM macros and spare cells left out, typical corner (1.20 V, 25 C), parasitics of
 the typical RC corner, and activity from the simulator's gate-level run of
 each bench test from a defined start (64x48 frames at 160 MHz).
 
 =========================  ==========  ==============
 Run                        Power       Share of full
 =========================  ==========  ==============
-workload (temporal)        163.01 mW        100%
-idle, clock running        8.52 mW        5.2%
-spatial-only               89.93 mW        55.2%
+workload (temporal)        142.27 mW        100%
+idle, clock running        6.63 mW          4.7%
+spatial-only               77.15 mW         54.2%
 =========================  ==========  ==============
 
 The same runs put 9.49 mW (workload), 0.99 mW (idle) and 5.24 mW
 (spatial-only) into the twelve SRAM macros, from their Liberty. The sign-off
-command's own figure for the workload, 201.4 mW (run r19), counts the macros
-too and takes its activity from its own run of the bench, so it is not the
-same quantity, and the difference beyond the macros has not been traced.
+command's own figure for the workload, 178.8 mW (run r27), counts the
+macros too and takes its activity from its own run of the bench. Its timer
+prices each clock toggle of a flip-flop with the Liberty's unconditional
+table on top of the conditional ones, which the project's check and the
+kit's tables do not, and that is most of the difference (record r21).
 Neither figure includes glitch power.
