@@ -183,6 +183,11 @@ did not include the one that counts endpoints; the layout of 9a5e6f3, with
 90 more flip-flops, has 74,119. The build before this one failed ``clocks``
 as told above, and passed the other 27 checks.
 
+The test command ran on a clean clone of commit 58809d6 with an empty home,
+as CI runs it (``.ci/run``, 18 minutes)::
+
+   ci: 10 passed, 0 failed
+
 Not checked
 -----------
 
