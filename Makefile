@@ -315,6 +315,29 @@ power-breakdown: $(CHECK_DEF)
 	  [ $$status -eq 0 ]
 .PHONY: power-breakdown
 
+# trial: power that sizing cells down on paths with setup slack would take back from the routed block, measured on
+# its wires as routed and on the activity of make power (record r28); the flow does not run it
+RECOVERY_MARGIN ?= 0
+RECOVERY_PERCENT ?= 100
+RECOVERY_DIR = $(CHECK_DIR)/power_recovery_$(RECOVERY_MARGIN)
+power-recovery-trial: $(BUILD)/10_eco.odb $(FINAL_DEF)
+	@for run in $(POWER_RUNS); do \
+	  test -f $(POWER_SAIF_DIR)/$$run.saif || { echo "power-recovery-trial: no $$run activity, run make power first"; exit 1; }; \
+	done
+	@mkdir -p $(RECOVERY_DIR)
+	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(RECOVERY_DIR) \
+	  DEF_OUT=$(RECOVERY_DIR)/trial.def RECOVERY_MARGIN=$(RECOVERY_MARGIN) RECOVERY_PERCENT=$(RECOVERY_PERCENT) \
+	  $(PNR_RUN) -log $(RECOVERY_DIR)/trial.log scripts/power_recovery_trial.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(RECOVERY_DIR)/trial.log; exit 1)
+	@cat $(RECOVERY_DIR)/trial_before.txt $(RECOVERY_DIR)/trial_after.txt; grep "^trial:" $(RECOVERY_DIR)/trial.log
+	DEF=$(RECOVERY_DIR)/trial.def SPEF=$(CHECK_SPEF) THREADS=$(CHECK_THREADS) REPORTS=$(RECOVERY_DIR) \
+	  ACTIVITY_SCOPE=chebec_nlm_tb/dut RUNS="$(foreach run,$(POWER_RUNS),$(run) $(POWER_SAIF_DIR)/$(run).saif)" \
+	  $(CHECK_PNR_RUN) scripts/power.tcl > $(RECOVERY_DIR)/power.log 2>&1; status=$$?; \
+	  grep -E "^parasitics|standard cells|unknown for|/ workload|clock network:|^power:|POWER" $(RECOVERY_DIR)/power.log \
+	    || tail -12 $(RECOVERY_DIR)/power.log; \
+	  [ $$status -eq 0 ]
+.PHONY: power-recovery-trial
+
 # flip-flops behind clock gates, traced in the netlist
 gated: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)

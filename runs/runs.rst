@@ -251,3 +251,14 @@ overflowing gcell edges. Area is the die.
      - 0
      - 4.912
      - :doc:`r27_release_1_1_layout`
+   * - r28
+     - build of r27 (614907b), trial target of this record
+     - power recovery on the routed block, not routed again; power check
+     - 9,828 resized at most
+     - +0.006 to +0.315 (by margin)
+     - 0
+     - +0.103 (func, fast)
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r28_power_recovery_trial`
