@@ -262,3 +262,14 @@ overflowing gcell edges. Area is the die.
      - n/a
      - 4.912
      - :doc:`r28_power_recovery_trial`
+   * - r29
+     - a860e90 (layout of 614907b), clean checkout, eight threads
+     - whole sign-off without release bars, kit's extra DRC rules; own checks
+     - 123,580 (synthesis)
+     - +0.316
+     - 0
+     - +0.103 (both modes)
+     - 7 tracks, 12 after repair
+     - 0 (862 rules)
+     - 4.912
+     - :doc:`r29_full_rule_deck`
