@@ -5,9 +5,11 @@ Chebec-NLM integration
 frame-store DMA with its stream pins on the west edge, where the stream
 interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
-:doc:`interface`. The figures below come from the layout of release 1.1, built
-from a clean checkout and checked in run r27; the README lists every target
-with its figure, beside those of release 1.0 (commit eb9d65d).
+:doc:`interface`. The figures below come from the layout of release 1.1 (commit
+b3efa82), built from a clean checkout and checked in run r27, and equal on
+the same layout in the whole sign-off runs r29 (the kit's full rule deck)
+and r30 (release bars, SIGNOFF PASS); the README lists every target with its
+figure, beside those of release 1.0 (commit eb9d65d).
 
 Views
 -----

@@ -273,3 +273,14 @@ overflowing gcell edges. Area is the die.
      - 0 (862 rules)
      - 4.912
      - :doc:`r29_full_rule_deck`
+   * - r30
+     - b3efa82, clean checkout, eight threads
+     - whole sign-off with release bars, SIGNOFF PASS (release 1.1); own checks
+     - 123,580 (synthesis)
+     - +0.316
+     - 0
+     - +0.103 (both modes)
+     - 7 tracks, 12 after repair
+     - 0 (extra rules in r29)
+     - 4.912
+     - :doc:`r30_release_1_1`
