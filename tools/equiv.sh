@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: equiv.sh NETLIST WORK_DIR
-# environment: TOP, RTL_FILES, RTL_INCLUDE, SLOW_LIB, SRAM_SLOW_LIB, THREADS, EQUIV_SYNTH, EQUIV_HINTS, EQUIV_WALL
+# environment: TOP, RTL_FILES, RTL_INCLUDE, SLOW_LIB, SRAM_SLOW_LIB, THREADS, EQUIV_SYNTH, EQUIV_HINTS, EQUIV_WALL,
+# EQUIV_LAYOUT (paired or replace)
 set -e
 netlist=$1
 repo=$(pwd)
@@ -52,8 +53,19 @@ for match in spare.finditer(body):
         used.append(match.group(1))
 if used:
     sys.exit("spare cells on function nets in %s: %s" % (sys.argv[1], " ".join(used[:8])))
-body, spares = spare.subn("", body)
-body = re.sub(r"^\s*wire\s+spare_tie_\d+_net;\n", "", body, flags=re.M)
+# a tie whose net also reaches a cell of the function, the input of a spare that a change has put to use, stays
+declarations = re.compile(r"^\s*wire\s+(spare_tie_\d+_net);\n", re.M)
+function_text = declarations.sub("", spare.sub("", body))
+needed = set(re.findall(r"\bspare_tie_\d+_net\b", function_text))
+def drop(match):
+    nets = re.findall(r"\.\w+\(([^()]*)\)", match.group(2))
+    return match.group(0) if any(net.strip() in needed for net in nets) else ""
+before = len(spare.findall(body))
+body = spare.sub(drop, body)
+spares = before - len(spare.findall(body))
+body = declarations.sub(lambda match: match.group(0) if match.group(1) in needed else "", body)
+if needed:
+    print("equivalence: %d spare ties kept for cells of the function" % len(needed))
 if spares:
     print("equivalence: %d spare cells left out of %s" % (spares, sys.argv[1]))
 open(sys.argv[2], "w").write(header + body)
@@ -107,14 +119,24 @@ done
 # synthesized netlist against the layout, register by register
 # Clock tree, hold buffers and repair inverters left the search of a direct proof without a relation on the
 # routed netlist, while layout keeps every register and clock gate of synthesis by name.
+# A metal-only change is judged against the synthesis of its patched RTL, which numbers the clock gates afresh, so
+# EQUIV_LAYOUT=replace compares from reset with registers free and gates as enables, as the RTL job does.
+if [ "${EQUIV_LAYOUT:-paired}" = replace ]; then
+  pairing="mode: replace
+clock_gates: as_enables
+reset: {rst_n: 0}
+reset_cycles: 4"
+else
+  pairing="registers: paired
+mode: strict
+no_guess: true"
+fi
 cat > "$work/layout.yaml" <<JOB
 input_paths: ['in/synth.v', 'in/netlist.v']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: ['$SLOW_LIB', '$SRAM_SLOW_LIB']
-registers: paired
-mode: strict
-no_guess: true
+$pairing
 ignored_cells: [$fill]
 clock: ['clk']
 constants: {scan_en: 0, test_mode: 0}
