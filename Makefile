@@ -1,5 +1,7 @@
 DESIGN := chebec_nlm
 BUILD ?= build/$(DESIGN)
+# the routed database that the final views are written from; a metal-only change names its own
+ROUTED_DB ?= $(BUILD)/10_eco.odb
 THREADS ?= 4
 FLOW_OVERRIDES ?=
 
@@ -29,6 +31,8 @@ RTL_INCLUDES := $(wildcard rtl/*.svh)
 export RTL_FILES
 export RTL_INCLUDE := rtl
 export KEEP_MODULES := nlm_lane
+# the reference model and the bench, as the own checks run them
+BENCH_FILES ?= model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -118,9 +122,9 @@ model-check:
 # EQUIV_FROM=routed takes the database that the final views are written from.
 EQUIV_FROM ?= routed
 EQUIV_DB_placed := $(BUILD)/6_detail_place.odb
-EQUIV_DB_routed := $(BUILD)/10_eco.odb
+EQUIV_DB_routed = $(ROUTED_DB)
 EQUIV_DB := $(EQUIV_DB_$(EQUIV_FROM))
-EQUIV_DIR := build/equiv
+EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST := $(EQUIV_DIR)/$(DESIGN).$(EQUIV_FROM).v
 EQUIV_WALL ?= 900
 
@@ -159,7 +163,7 @@ $(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree
 $(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
 $(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl constraints/shift.sdc flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
-$(eval $(call content_sum,final,$(BUILD)/10_eco.odb flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
+$(eval $(call content_sum,final,$(ROUTED_DB) flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
 
 define route_stage
 $(BUILD)/$(1): $(BUILD)/sums/$(2).sum
@@ -188,7 +192,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/sums/eco.sum
 RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
-	DB_IN=$(BUILD)/10_eco.odb FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(ROUTED_DB) FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 	DEF=$(FINAL)/chebec_nlm.def SPEF_DIR=$(FINAL) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_final.log 2>&1 \
 	  || (tail -30 $(LOGS)/extract_final.log; exit 1)
@@ -212,11 +216,11 @@ $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 
 # clock insertion delay and skew at each corner
 clock-report: $(FINAL)/chebec_nlm.def
-	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	DB_IN=$(ROUTED_DB) SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
 
 # register clock arrivals on the estimates against the extracted wires of the same routed tree
-ESTIMATE_DB ?= $(BUILD)/10_eco.odb
+ESTIMATE_DB ?= $(ROUTED_DB)
 ESTIMATE_SPEF_DIR ?= $(FINAL)
 clock-estimate:
 	DB_IN=$(ESTIMATE_DB) SDC=constraints/func.sdc SPEF_DIR=$(ESTIMATE_SPEF_DIR) REPORTS=$(REPORTS) \
@@ -228,10 +232,10 @@ final: $(FINAL)/chebec_nlm.def clock-report
 .PHONY: clock route final clock-report clock-estimate
 
 # operands of the previous-frame lanes held through spatial-only frames, on the RTL
-QUIET_DIR := build/quiet
+QUIET_DIR ?= build/quiet
 quiet-sim:
 	@mkdir -p $(QUIET_DIR)
-	$(SIM_RUN) +define+FUNCTIONAL -Irtl $(RTL_FILES) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv tests/nlm_quiet_monitor.sv \
+	$(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/nlm_quiet_monitor.sv \
 	  --top chebec_nlm_tb +test=spatial > $(QUIET_DIR)/quiet.log 2>&1; status=$$?; \
 	  grep -E "BENCH|QUIET|rror" $(QUIET_DIR)/quiet.log | tail -4; \
 	  [ $$status -eq 0 ] && grep -q "^QUIET PASS" $(QUIET_DIR)/quiet.log && grep -q "BENCH PASS" $(QUIET_DIR)/quiet.log
@@ -239,7 +243,7 @@ quiet-sim:
 
 # checks of the placed design, or of the final one once it exists
 CHECK_THREADS ?= 3
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
@@ -263,7 +267,7 @@ $(PLACED_NETLIST): $(BUILD)/6_detail_place.odb
 # reset from X at the minimum length: RTL, synthesized netlist and the layout's netlist
 reset-sim: $(CHECK_SYNTH_NETLIST) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	$(SIM_RUN) +define+FUNCTIONAL -Irtl $(RTL_FILES) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
+	$(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
 	  --top chebec_nlm_reset_tb $(SIM_THREADS) $(CHECK_THREADS) > $(CHECK_DIR)/reset_rtl.log 2>&1; \
 	  rtl=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_rtl.log | sed "s/^/rtl: /"; \
 	$(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
@@ -292,7 +296,7 @@ POWER_RUNS := workload idle spatial
 power: $(CHECK_DEF) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/power
 	for run in $(POWER_RUNS); do \
-	  $(GATE_SIM) $(SIM_RANDOM_START) $(CHECK_NETLIST) $(SIM_MODELS) model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv --top chebec_nlm_tb +test=$$run \
+	  $(GATE_SIM) $(SIM_RANDOM_START) $(CHECK_NETLIST) $(SIM_MODELS) $(BENCH_FILES) --top chebec_nlm_tb +test=$$run \
 	    $(call SIM_ACTIVITY,$(CHECK_DIR)/power/$$run.saif,chebec_nlm_tb.dut) > $(CHECK_DIR)/power/$$run.log 2>&1 && \
 	    grep -q "BENCH PASS" $(CHECK_DIR)/power/$$run.log || { tail -5 $(CHECK_DIR)/power/$$run.log; exit 1; }; \
 	done
@@ -377,7 +381,7 @@ checks: reset-sim scan-sim gated topmetal2 spares power
 route-check: $(FINAL)/chebec_nlm.def
 	@for mode in func shift; do \
 	  log=$(LOGS)/route_check_$$mode.log; \
-	  DB_IN=$(BUILD)/10_eco.odb SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	  DB_IN=$(ROUTED_DB) SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	    $(PNR_RUN) -log $$log scripts/route_check.tcl > /dev/null 2>&1; status=$$?; \
 	  echo "mode $$mode"; grep -E "^(PASS|FAIL)" $$log; \
 	  unmatched=$$(grep -cE "STA-0(363|366|473)|not found" $$log); \
@@ -402,3 +406,6 @@ signoff: $(FINAL_DEF)
 
 # hand-off views
 include views.mk
+
+# metal-only change of release 1.2
+include eco.mk

@@ -27,9 +27,9 @@ VIEW_FILES := $(VIEW_LEF) $(VIEW_LVS_NETLIST) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIE
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).csv $(VIEW_CHECK)/view_$(corner).csv)
 
 # abstract and the netlist for the chip's LVS
-$(VIEW_LEF) $(VIEW_LVS_NETLIST) &: $(BUILD)/10_eco.odb flow/views.tcl flow/settings.tcl
+$(VIEW_LEF) $(VIEW_LVS_NETLIST) &: $(ROUTED_DB) flow/views.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	DB_IN=$(BUILD)/10_eco.odb VIEWS=$(VIEWS) \
+	DB_IN=$(ROUTED_DB) VIEWS=$(VIEWS) \
 	  $(PNR_RUN) -log $(LOGS)/views.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(LOGS)/views.log; exit 1)
 	@grep "^abstract" $(LOGS)/views.log
 
@@ -60,9 +60,9 @@ $(VIEWS)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/10_eco.odb $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc flow/timing_view.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc flow/timing_view.tcl
 	@mkdir -p $(LOGS)
-	CORNER=$* CORNER_LIBS="$(VIEW_LIBS_$*)" DB_IN=$(BUILD)/10_eco.odb SDC=$(VIEWS)/func_views.sdc \
+	CORNER=$* CORNER_LIBS="$(VIEW_LIBS_$*)" DB_IN=$(ROUTED_DB) SDC=$(VIEWS)/func_views.sdc \
 	  SPEF=$(VIEWS)/$(DESIGN).$*.spef LIB_OUT=$@ \
 	  $(PNR_RUN) -log $(LOGS)/timing_view_$*.log flow/timing_view.tcl > /dev/null 2>&1 || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
 
@@ -71,9 +71,9 @@ $(VIEW_CHECK)/$(DESIGN)_wrapper.v: rtl/$(DESIGN).sv scripts/check_views.py
 	@mkdir -p $(VIEW_CHECK)
 	$(PYTHON) scripts/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --wrapper-out $@
 
-$(VIEW_CHECK)/block_%.csv: $(BUILD)/10_eco.odb $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc scripts/port_timing.tcl
+$(VIEW_CHECK)/block_%.csv: $(ROUTED_DB) $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
-	TIMING_SOURCE=block CORNER_LIBS="$(VIEW_LIBS_$*)" DB_IN=$(BUILD)/10_eco.odb SDC=$(VIEWS)/func_views.sdc \
+	TIMING_SOURCE=block CORNER_LIBS="$(VIEW_LIBS_$*)" DB_IN=$(ROUTED_DB) SDC=$(VIEWS)/func_views.sdc \
 	  SPEF=$(VIEWS)/$(DESIGN).$*.spef OUT=$@ \
 	  $(PNR_RUN) -log $(VIEW_CHECK)/block_$*.log scripts/port_timing.tcl > /dev/null 2>&1 || (tail -20 $(VIEW_CHECK)/block_$*.log; exit 1)
 
