@@ -394,13 +394,15 @@ route-check: $(FINAL)/chebec_nlm.def
 # --record or --release.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-# the whole sign-off: every layout stage to GDS, the project's own checks, the hand-off views, then the sign-off command
+# the whole sign-off: every layout stage to GDS, the project's own checks, the hand-off views, then the sign-off
+# command, for release 1.1 and then for the metal-only change of release 1.2 on it
 signoff: $(FINAL_DEF)
 	@status=0; \
 	for step in clock-report route-check checks views; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: eco-signoff failed"; status=1; }; \
 	exit $$status
 .PHONY: signoff
 

@@ -227,3 +227,80 @@ report line showed. T1 to T5 are its findings.
      - ``latency``
 
 The figures of T1 to T3 were taken by the reviewer on the layout of run r07.
+
+Release 1.2 interface change
+----------------------------
+
+Release 1.2 moves ``m_out_tlast`` from the last beat of every row to the last
+beat of each frame. The change was reviewed by reading the requirements, the
+interface and the change alone, and working the smallest and largest frames,
+back-to-back frames of different sizes in the frame overlap, a stall on the
+last beat, a reset in mid-frame, a configuration beat between frames and a
+late previous stream through them. Those cases were found sound. The
+findings below are faults of the interface text, and each was fixed in
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A 512x512 frame is cut by reset after 1,000 output beats, or an 8x4
+       frame is cut while beat 7, which carries ``m_out_tlast``, is held
+       under a stall. The frame ends without ``m_out_tlast``, so a DMA that
+       ends a packet only at ``tlast`` joins it to the next frame (66,536
+       beats, or 15 with ``tlast`` on beat 14). The text also said that every
+       frame starts after the last beat of the frame before it.
+     - serious
+     - Output says "except after a reset". Reset states that a frame cut by
+       reset has no beat with ``m_out_tlast``, and that a sink must also end a
+       packet before every beat with ``m_out_tuser`` and discard a packet of
+       fewer than ``W * H / 4`` beats.
+     - ``reset`` (reset in mid-frame and under an output stall, the first
+       beat after the release checked for ``m_out_tuser``, and ``m_out_tlast``
+       checked on every beat)
+   * - U2
+     - The text said that a beat offered when ``rst_n`` falls is either taken
+       or still waiting after the release, while the reset table clears the
+       output. For an 8x4 frame whose beat 7 is held, a DMA waiting for that
+       beat waits for ever.
+     - moderate
+     - The sentence is split by port: a beat offered on ``m_out_*`` and not
+       taken before the assertion is lost, even one with ``m_out_tlast``.
+     - ``reset`` (the output stall before the third reset)
+   * - U3
+     - A sink built for release 1.1 that takes a row per packet (128 beats
+       at most) or moves to the next line at each ``m_out_tlast`` writes all
+       four rows of an 8x4 frame into one line. Releases did not say what
+       such a sink must change.
+     - moderate
+     - Releases states that each frame is one packet of ``W * H / 4`` beats,
+       up to 65,536, and that the sink counts rows of ``W/4`` beats itself.
+     - ``sizes`` (frames of 8x4, 512x4, 8x512 and 64x32 back to back, each
+       last beat held for 30 cycles), ``framing``
+   * - U4
+     - "Transfer" meant one beat in Handshake and one frame in Output and
+       Reset, and the two readings differ exactly at a reset.
+     - minor
+     - Output and Reset say packet and frame. Transfer keeps its meaning of
+       one beat.
+     - not a test case
+   * - U5
+     - The port table called ``s_cur_tlast`` and ``s_prv_tlast`` an end of
+       line, while a DMA that stores each frame as one packet replays the
+       previous frame with ``tlast`` only on its last beat.
+     - minor
+     - Both are described as ignored by the block.
+     - ``framing`` (random ``tlast`` on both inputs)
+
+The reviewer could not judge from these documents whether a metal-only
+change without a new state bit can still tell the end of the last row of a
+frame that drains during the overlap with the next one. The change takes the
+flag from the sequencer's early stream, which counts the rows of each frame
+with that frame's own settings, and ``sizes`` runs frames of different heights
+back to back through the overlap.

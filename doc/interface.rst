@@ -25,17 +25,17 @@ Port               Direction  Width  Edge   Registered    Function
 ``s_cur_tdata``    in         64     west   yes           four pixels, or the fields of a configuration beat
 ``s_cur_tvalid``   in         1      west   yes           current-frame beat offered
 ``s_cur_tready``   out        1      west   yes           current-frame beat can be accepted
-``s_cur_tlast``    in         1      west   yes           end of line, ignored by the block
+``s_cur_tlast``    in         1      west   yes           ignored by the block
 ``s_cur_tuser``    in         2      west   yes           bit 0 start of frame, bit 1 configuration beat
 ``s_prv_tdata``    in         64     west   yes           four pixels of the previous filtered frame
 ``s_prv_tvalid``   in         1      west   yes           previous-frame beat offered
 ``s_prv_tready``   out        1      west   yes           previous-frame beat can be accepted
-``s_prv_tlast``    in         1      west   yes           end of line, ignored by the block
+``s_prv_tlast``    in         1      west   yes           ignored by the block
 ``s_prv_tuser``    in         1      west   yes           start of frame
 ``m_out_tdata``    out        64     west   yes           four filtered pixels
 ``m_out_tvalid``   out        1      west   yes           output beat offered
 ``m_out_tready``   in         1      west   no            output beat can be accepted
-``m_out_tlast``    out        1      west   yes           last beat of a row
+``m_out_tlast``    out        1      west   yes           last beat of a frame
 ``m_out_tuser``    out        1      west   yes           first beat of a frame
 =================  =========  =====  =====  ============  =====================================================
 
@@ -161,10 +161,14 @@ Output
 
 The output carries exactly ``W * H`` pixels of each frame in raster order,
 ``W/4`` beats per row. ``m_out_tuser`` is set on the first beat of a frame
-and on no other beat, and ``m_out_tlast`` is set on the last beat of every
-row. Frames leave in the order in which their start-of-frame beats were
-accepted, and the first beat of a frame follows the last beat of the frame
-before it. Configuration beats are not passed to the output.
+and on no other beat, and ``m_out_tlast`` is set on the last beat of a frame
+(beat ``W/4 - 1`` of row ``H - 1``) and on no other beat. A frame of ``W`` by
+``H`` pixels is therefore one packet of ``W * H / 4`` beats that starts with
+``m_out_tuser`` and ends with ``m_out_tlast``. A frame of 8 by 4 pixels is 8
+beats long, with ``m_out_tuser`` on beat 0 and ``m_out_tlast`` on beat 7, so
+no legal frame has both flags on one beat. Frames leave in the order in which their start-of-frame beats were
+accepted. Except after a reset, the first beat of a frame follows the last
+beat of the frame before it. Configuration beats are not passed to the output.
 
 The output of a frame depends only on the contents of the two input streams
 and the settings of the frame, never on the timing of the beats on any port.
@@ -186,8 +190,10 @@ The same holds during the frame overlap, while the last three output rows of
 frame ``N`` are produced from the line buffers and the rows 0 to 2 of frame
 ``N+1`` are written behind them. An output stall stops that drain, the writes
 of frame ``N+1`` wait behind it, and ``s_cur_tready`` falls. Nothing is lost
-or reordered. Frame ``N`` ends with its last row and ``m_out_tlast``, and the
-first beat of frame ``N+1`` follows with ``m_out_tuser`` set.
+or reordered. Frame ``N`` ends with the last beat of its last row, which
+carries ``m_out_tlast``, and the first beat of frame ``N+1`` follows with
+``m_out_tuser`` set. A beat held under a stall keeps its ``m_out_tlast``
+until it is taken.
 
 The two input ports are independent within a frame, and the order in which
 their beats arrive is free.
@@ -217,7 +223,8 @@ Early start of frame                                     A start-of-frame flag i
                                                          the new frame taken as row 3 of the old one. The rest of the new
                                                          frame is discarded up to the next start of frame.
 Early or late end of line                                ``tlast`` is ignored on both input ports. Rows are ``W/4`` beats
-                                                         long, and ``m_out_tlast`` follows the configured width.
+                                                         long, and ``m_out_tlast`` follows the configured width and
+                                                         height.
 Current-frame source stops in mid-frame                  The block outputs the pixels whose windows are complete and waits
                                                          for the rest without limit.
 Previous stream early                                    A previous frame offered before its frame's start of frame is
@@ -262,7 +269,7 @@ synchronizer is bypassed, so the registers first load at edge 1, the outputs
 are low at edge 1 only, and a beat offered on the current-frame port is
 accepted at edge 2.
 
-A reset in the middle of a transfer has this outcome on each port:
+A reset in the middle of a frame has this outcome on each port:
 
 =============  ==============================================  ==============================================================
 Port           While ``rst_n`` is low                          After the release
@@ -274,12 +281,33 @@ Port           While ``rst_n`` is low                          After the release
                                                                without ``s_prv_tuser`` are then discarded until a start of
                                                                frame.
 ``m_out_*``    ``tvalid`` falls even while a beat is offered,  The next beat is the first beat of a new frame, with
-               so the frame in progress is cut short           ``m_out_tuser`` set.
+               so the frame in progress is cut short without   ``m_out_tuser`` set.
+               ``m_out_tlast``
 =============  ==============================================  ==============================================================
 
 A beat is transferred only at an edge at which both ``tvalid`` and
-``tready`` are high, so a beat offered when ``rst_n`` falls was either taken
-before the assertion or is still waiting after the release. The sink of
+``tready`` are high. A beat offered on ``s_cur_*`` or ``s_prv_*`` when
+``rst_n`` falls was either taken before the assertion or is still waiting
+after the release. A beat offered on ``m_out_*`` and not taken before the
+assertion is lost, even one with ``m_out_tlast`` set. A frame cut short by
+reset therefore has no beat with ``m_out_tlast``, so a sink that ends a packet
+at ``m_out_tlast`` must also end it before every beat with ``m_out_tuser`` set,
+and must discard a packet of fewer than ``W * H / 4`` beats. The sink of
 ``m_out_*`` must accept ``m_out_tvalid`` falling without a transfer at reset,
 which AXI4-Stream allows only there. After a reset of the block alone, the
 sources restart their streams from a start of frame.
+
+Releases
+--------
+
+Release 1.2 changes one thing at the ports. Release 1.1 set ``m_out_tlast``
+on the last beat of every row, so a DMA that ends a packet at ``tlast``
+ended it after the first row of each frame. Release 1.2 sets it on the last
+beat of each frame alone. Data, ``m_out_tuser``, order, throughput, latency,
+back-pressure, the configuration rules, reset and the ignored input ``tlast``
+are as in release 1.1.
+
+A sink built for release 1.1 must take each frame as one packet of
+``W * H / 4`` beats, up to 65,536 beats (524,288 bytes) at 512 by 512. It
+must count rows of ``W/4`` beats itself, with ``W`` known from outside the
+stream, because no output beat marks the end of a row.

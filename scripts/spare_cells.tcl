@@ -30,6 +30,25 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# spares put to use by a metal-only change, as old and new name, with the tie of each
+# A used spare and its tie count as the function's, and the free ones are judged as before.
+set used [dict create]
+set used_ties [dict create]
+set used_kinds [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set in [open $::env(SPARES_USED)]
+  while {[gets $in line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign $line old new
+    if {![regexp {^spare_([a-z0-9]+)_(\d+)$} $old -> kind n]} { error "not a spare name: $old" }
+    dict set used $old $new
+    dict set used_ties "spare_tie_$n" $old
+    dict incr used_kinds $kind
+  }
+  close $in
+  puts "[dict size $used] spares used: [dict keys $used]"
+}
+
 # spares, their tie cells and the function's cells
 set spares [dict create]
 set ties [dict create]
@@ -46,13 +65,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
   set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[regexp {^spare_tie_(\d+)$} $name -> n]} {
+  if {[regexp {^spare_tie_(\d+)$} $name -> n] && ![dict exists $used_ties $name]} {
     dict set ties $n $inst
     dict incr cells spare
     dict set area spare [expr {[dict get $area spare] + $cell_area}]
     continue
   }
-  if {[regexp {^spare_([a-z0-9]+)_(\d+)$} $name -> kind n]} {
+  if {![dict exists $used_ties $name] && [regexp {^spare_([a-z0-9]+)_(\d+)$} $name -> kind n]} {
     dict set spares $n [list $kind $inst]
     dict incr kinds $kind
     dict incr cells spare
@@ -76,7 +95,8 @@ foreach inst [$block getInsts] {
 
 # kinds and counts
 dict for {kind count} $kinds {
-  if {$count != $groups} { fail "$count spare $kind cells, $groups groups placed" }
+  set taken [value_or $used_kinds $kind 0]
+  if {$count + $taken != $groups} { fail "$count spare $kind cells and $taken used, $groups groups placed" }
 }
 if {[dict size $kinds] == 0} { fail "no spare cells" }
 if {[dict size $ties] != [dict size $spares]} { fail "[dict size $ties] tie cells for [dict size $spares] spares" }
@@ -141,12 +161,22 @@ if {[info exists ::env(POSITIONS_IN)] && $::env(POSITIONS_IN) ne ""} {
   set moved 0
   set farthest 0.0
   dict for {name xy} $before {
-    if {![dict exists $positions $name]} {
+    if {[dict exists $used $name]} {
+      set inst [$block findInst [dict get $used $name]]
+      if {$inst eq "NULL"} {
+        incr missing
+        continue
+      }
+      set box [$inst getBBox]
+      set x1 [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y1 [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {![dict exists $positions $name]} {
       incr missing
       continue
+    } else {
+      lassign [dict get $positions $name] x1 y1
     }
     lassign $xy x0 y0
-    lassign [dict get $positions $name] x1 y1
     set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$distance > 0} { incr moved }
     set farthest [expr {max($farthest, $distance)}]
