@@ -140,3 +140,11 @@ eco-paths: eco-final
 	  '$$5 < setup || $$7 < hold { print "below the margins: " $$0; low++ } \
 	   END { if (NR != 6) { print "expected 6 reports, read " NR; exit 1 } exit low > 0 }'
 .PHONY: eco-paths
+
+# picture of the nets that the change routed again, over the cells around them
+eco-picture: eco-final
+	@mkdir -p -m 700 $(BUILD)/view
+	DEF=$(ECO_BUILD)/final/$(DESIGN).def NETS="$$(cat $(ECO_BUILD)/reports/rerouted_nets.txt)" \
+	  PICTURE=$(ECO_BUILD)/reports/$(ECO)_nets.png $(VIEW_RUN) scripts/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/picture.log; exit 1)
+.PHONY: eco-picture

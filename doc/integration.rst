@@ -9,7 +9,9 @@ and the scan controls. Its ports and their behaviour are given in
 b3efa82), built from a clean checkout and checked in run r27, and equal on
 the same layout in the whole sign-off runs r29 (the kit's full rule deck)
 and r30 (release bars, SIGNOFF PASS); the README lists every target with its
-figure, beside those of release 1.0 (commit eb9d65d).
+figure, beside those of release 1.0 (commit eb9d65d). Release 1.2 is 1.1 with
+a metal-only change (see Release 1.2 under Spare cells), and every figure
+here holds for it unless that section says otherwise.
 
 Views
 -----
@@ -327,6 +329,49 @@ database as follows.
 6. Rename each spare that is put to use after the function it now serves.
    A name is in no mask, and the spare counts and checks then treat the
    cell as the function's.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with one metal-only change, ``frame_tlast``:
+``m_out_tlast`` is set on the last beat of each frame instead of the last
+beat of every row (see :doc:`interface`, Releases). ``make eco-final``
+builds it from the routed 1.1 database into ``build/chebec_nlm_frame_tlast``
+with ``flow/frame_tlast.tcl``, and ``make eco-signoff`` checks it. The change
+uses two spares near the sequencer's issue register
+``u_sequencer.first_issue[0]`` at (165.1, 1247.4) um:
+
+=====================  ======================================  ================  ===================================
+Spare                  New name                                Place (um)        Function
+=====================  ======================================  ================  ===================================
+``spare_nor2_1512``    ``u_sequencer.frame_end_select_nor``    (153.1, 1255.0)   selects issued cycles that are
+                                                                                 early and in the last row
+``spare_mux2_1515``    ``u_sequencer.frame_end_flag_mux``      (157.9, 1251.2)   passes the row-end flag to the
+                                                                                 register when selected, else 0
+=====================  ======================================  ================  ===================================
+
+The mux's ``A0`` stays on its tie, and the nor's tie ``spare_tie_1512`` now
+drives nothing. Seven nets were routed again and no other: the two new nets
+``u_sequencer.frame_end_select`` and ``u_sequencer.frame_end_flag``, the nets
+``_003105_`` and ``_030324_`` that gain a spare input, the old flag net
+``_021530_``, which now ends at the mux instead of the register, and the tie
+nets ``spare_tie_1512_net`` and ``spare_tie_1515_net``. No cell was added,
+removed, moved or resized, and the fill is unchanged.
+
+An integrator who holds the views of 1.1 replaces these:
+
+==============================  ======================================================
+View                            Change in 1.2
+==============================  ======================================================
+``chebec_nlm.gds``              new wiring of the seven nets on Metal1 to Metal5
+``chebec_nlm.v``,               the two spares under their new names and connections,
+``chebec_nlm_lvs.v``            and the two new nets
+``chebec_nlm.<corner>.spef``    the seven nets and their neighbours' coupling
+``chebec_nlm_<corner>.lib``     arc values move by at most 0.32 ps; the same arcs
+==============================  ======================================================
+
+The LEF, the pin table and both SDC files are the same as those of 1.1, byte
+for byte (run r31), so the chip's floorplan, pins and constraints stay.
 
 Frame-store DMA
 ---------------

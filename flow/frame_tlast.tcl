@@ -94,12 +94,15 @@ close $used_list
 
 # route the touched nets alone
 set touched_nets [lsort -unique $touched_nets]
+set net_list [open $::env(REPORTS)/rerouted_nets.txt w]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "reroute: [$net getName]"
+  puts $net_list [$net getName]
 }
+close $net_list
 global_route -end_incremental
 
 set top_layer [lindex [split $route_layers -] end]

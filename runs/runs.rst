@@ -284,3 +284,15 @@ overflowing gcell edges. Area is the die.
      - 0 (extra rules in r29)
      - 4.912
      - :doc:`r30_release_1_1`
+   * - r31
+     - 7b5908e and its records, on the 1.1 build of r30, eight threads
+     - metal-only change frame_tlast (release 1.2): final views, own checks, equivalence; sign-off without the decks,
+       28 passed, ``--record`` for the change
+     - 123,583 (patched synthesis), 2 spares used
+     - +0.317
+     - 0
+     - +0.103 (both modes)
+     - 7 nets rerouted, no new global route
+     - 0 router markers (decks in r32)
+     - 4.912
+     - :doc:`r31_frame_tlast`

@@ -14,3 +14,18 @@ chebec_nlm,setup_slack_ns,0.316323
 chebec_nlm,synth_cells,123580
 chebec_nlm,timed_endpoints,71393
 chebec_nlm,wire_length_um,7.94095e+06
+chebec_nlm_frame_tlast,bench_cycles_per_pixel,4.999
+chebec_nlm_frame_tlast,bench_latency_cycles,39
+chebec_nlm_frame_tlast,cell_area_um2,2.42655e+06
+chebec_nlm_frame_tlast,core_area_um2,4.8178e+06
+chebec_nlm_frame_tlast,die_area_um2,4.91238e+06
+chebec_nlm_frame_tlast,excepted_endpoints,6
+chebec_nlm_frame_tlast,exceptions,6
+chebec_nlm_frame_tlast,hold_slack_ns,0.103152
+chebec_nlm_frame_tlast,max_delays_ns,3
+chebec_nlm_frame_tlast,period_ns,6.25
+chebec_nlm_frame_tlast,power_mw,178.822
+chebec_nlm_frame_tlast,setup_slack_ns,0.316639
+chebec_nlm_frame_tlast,synth_cells,123583
+chebec_nlm_frame_tlast,timed_endpoints,71393
+chebec_nlm_frame_tlast,wire_length_um,7.94121e+06
