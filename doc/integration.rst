@@ -337,7 +337,8 @@ Release 1.2 is release 1.1 with one metal-only change, ``frame_tlast``:
 ``m_out_tlast`` is set on the last beat of each frame instead of the last
 beat of every row (see :doc:`interface`, Releases). ``make eco-final``
 builds it from the routed 1.1 database into ``build/chebec_nlm_frame_tlast``
-with ``flow/frame_tlast.tcl``, and ``make eco-signoff`` checks it. The change
+with ``flow/frame_tlast.tcl``, and ``make eco-signoff`` checks it (SIGNOFF
+PASS with the release bars in run r33). The change
 uses two spares near the sequencer's issue register
 ``u_sequencer.first_issue[0]`` at (165.1, 1247.4) um:
 

@@ -200,6 +200,6 @@ slack, which reads +0.31664 against +0.31632 ns at the slow corner.
 Not run here
 ------------
 
-The decks (DRC and LVS) and the release bars run in record r32. The two new
+The decks (DRC and LVS) and the release bars run in record r33. The two new
 cells are combinational and lie between scanned registers, so the scan shift
 does not exercise them; no stuck-at test of them was run.

@@ -293,6 +293,30 @@ overflowing gcell edges. Area is the die.
      - 0
      - +0.103 (both modes)
      - 7 nets rerouted, no new global route
-     - 0 router markers (decks in r32)
+     - 0 router markers (decks in r33)
      - 4.912
      - :doc:`r31_frame_tlast`
+   * - r32
+     - 8c8bbc8, clean checkout, eight threads, beside a DRC job
+     - whole sign-off with release bars, both configurations; 1.1: 29 passed, rtl killed for memory; stopped in
+       the change's sign-off
+     - 123,580 (synthesis)
+     - +0.316
+     - 0
+     - +0.103 (both modes)
+     - 7 tracks, 12 after repair
+     - 0 (1.1)
+     - 4.912
+     - :doc:`r32_release_1_2_stopped`
+   * - r33
+     - 76574e6, clean checkout, eight threads, alone
+     - whole sign-off with release bars, both configurations: SIGNOFF PASS for 1.1 (30 passed) and for the change
+       (31 passed), release 1.2; own checks of both layouts
+     - 123,580 (1.1), 123,583 (patched), 2 spares used
+     - +0.317
+     - 0
+     - +0.103 (both modes)
+     - 7 tracks, 12 after repair (1.1); 7 nets rerouted
+     - 0 (extra rules on 1.1 in r29)
+     - 4.912
+     - :doc:`r33_release_1_2`
