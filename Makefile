@@ -4,6 +4,9 @@ BUILD ?= build/$(DESIGN)
 ROUTED_DB ?= $(BUILD)/10_eco.odb
 THREADS ?= 4
 FLOW_OVERRIDES ?=
+# constraints of the two modes; a grade names its own
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 include tools/tools.mk
 include tools/checks.mk
@@ -25,6 +28,7 @@ export CLOCK_GATE_MIN_BITS ?= 8
 export TOP := $(DESIGN)
 export THREADS
 export FLOW_OVERRIDES
+export FUNC_SDC SHIFT_SDC
 
 RTL_FILES ?= rtl/nlm_pkg.sv $(sort $(filter-out rtl/nlm_pkg.sv,$(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
@@ -33,6 +37,8 @@ export RTL_INCLUDE := rtl
 export KEEP_MODULES := nlm_lane
 # the reference model and the bench, as the own checks run them
 BENCH_FILES ?= model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv
+# plusargs of the bench wherever the own checks simulate it; a grade sets its clock period here
+BENCH_ARGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -40,7 +46,7 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 PLACED_DEF := $(BUILD)/$(DESIGN).placed.def
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIB) $(SRAM_SLOW_LIB) $(EXT_RULES)
-FLOW_COMMON := flow/load.tcl flow/regions.tcl $(REPAIR_OPTIONS) flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
+FLOW_COMMON := flow/load.tcl flow/regions.tcl $(REPAIR_OPTIONS) flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(KIT_VIEWS) $(FLOW_OVERRIDES)
 
 .PHONY: all synth floorplan place check early function model-check equiv ci clean FORCE
 all: place check
@@ -54,12 +60,12 @@ $(BUILD)/sums/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_sum,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(KIT_VIEWS)))
+$(eval $(call content_sum,synth,$(RTL_FILES) $(RTL_INCLUDES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_VIEWS)))
 $(eval $(call content_sum,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,scan,$(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pins,$(BUILD)/2_scan.odb flow/pins.tcl flow/west_pins.txt $(FLOW_COMMON)))
 $(eval $(call content_sum,power_grid,$(BUILD)/3_pins.odb flow/power_grid.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON)))
+$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/select_copies.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,detail_place,$(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl flow/channel_mouths.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt flow/pictures.tcl flow/settings.tcl))
@@ -68,7 +74,7 @@ $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt f
 synth: $(NETLIST)
 $(NETLIST): $(BUILD)/sums/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	SYNTH_DIR=$(SYNTH_DIR) SDC=constraints/func.sdc $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	SYNTH_DIR=$(SYNTH_DIR) SDC=$(FUNC_SDC) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
 
 # layout stages
@@ -76,7 +82,7 @@ $(NETLIST): $(BUILD)/sums/synth.sum
 define stage
 $(BUILD)/$(1): $(BUILD)/sums/$(2).sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	DB_IN=$(3) DB_OUT=$$@ NETLIST=$(NETLIST) SDC=constraints/func.sdc REPORTS=$(REPORTS) PLACED_DEF=$(PLACED_DEF) \
+	DB_IN=$(3) DB_OUT=$$@ NETLIST=$(NETLIST) SDC=$(FUNC_SDC) REPORTS=$(REPORTS) PLACED_DEF=$(PLACED_DEF) \
 	  $(PNR_RUN) -log $(LOGS)/$(2).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
 endef
 
@@ -91,7 +97,7 @@ $(PLACED_DEF): $(BUILD)/6_detail_place.odb
 $(REPORTS)/channel_mouths.txt: $(BUILD)/route_estimate.guide
 $(BUILD)/route_estimate.guide: $(BUILD)/sums/route_estimate.sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	DB_IN=$(BUILD)/6_detail_place.odb GUIDE=$@ SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(BUILD)/6_detail_place.odb GUIDE=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/route_estimate.log flow/route_estimate.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/route_estimate.log; exit 1)
 
 $(REPORTS)/placement.png: $(BUILD)/sums/pictures.sum
@@ -157,18 +163,18 @@ export SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 export LAYER_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 FINAL := $(BUILD)/final
 GUIDE := $(BUILD)/8_global_route.guide
-ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl constraints/func.sdc tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
+ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
 
-$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl constraints/shift.sdc $(ROUTE_COMMON)))
+$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl flow/capture_skew.tcl $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
-$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl constraints/shift.sdc flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
-$(eval $(call content_sum,final,$(ROUTED_DB) flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl constraints/shift.sdc $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
+$(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl $(SHIFT_SDC) flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
+$(eval $(call content_sum,final,$(ROUTED_DB) flow/final.tcl flow/extract.tcl flow/timing_report.tcl flow/gds.py flow/routed_picture.tcl scripts/clock_report.tcl $(SHIFT_SDC) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIB) $(SRAM_TYP_LIB)))
 
 define route_stage
 $(BUILD)/$(1): $(BUILD)/sums/$(2).sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	DB_IN=$(3) DB_OUT=$$@ GUIDE=$(GUIDE) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(3) DB_OUT=$$@ GUIDE=$(GUIDE) SDC=$(FUNC_SDC) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/$(2).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
 	@cat $(REPORTS)/$(2)_summary.txt 2>/dev/null || true
 endef
@@ -183,7 +189,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/sums/eco.sum
 	@mkdir -p $(LOGS) $(REPORTS) $(ROUTED_SPEF)
 	DEF=$(BUILD)/9_detail_route.def SPEF_DIR=$(ROUTED_SPEF) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 \
 	  || (tail -30 $(LOGS)/extract_routed.log; exit 1)
-	DB_IN=$(BUILD)/9_detail_route.odb DB_OUT=$@ SPEF_DIR=$(ROUTED_SPEF) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(BUILD)/9_detail_route.odb DB_OUT=$@ SPEF_DIR=$(ROUTED_SPEF) SDC=$(FUNC_SDC) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)
 	@cat $(REPORTS)/eco_summary.txt 2>/dev/null || true
 
@@ -192,14 +198,14 @@ $(BUILD)/10_eco.odb: $(BUILD)/sums/eco.sum
 RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 	@mkdir -p $(FINAL) $(LOGS) $(REPORTS)
-	DB_IN=$(ROUTED_DB) FINAL=$(FINAL) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	DB_IN=$(ROUTED_DB) FINAL=$(FINAL) SDC=$(FUNC_SDC) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 	DEF=$(FINAL)/chebec_nlm.def SPEF_DIR=$(FINAL) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_final.log 2>&1 \
 	  || (tail -30 $(LOGS)/extract_final.log; exit 1)
 	jobs=""; \
 	for mode in func shift; do \
 	  for corner in $(RC_CORNERS); do \
-	    DEF=$(FINAL)/chebec_nlm.def MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	    DEF=$(FINAL)/chebec_nlm.def MODE=$$mode CORNER=$$corner SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	      $(TIMING_RUN) flow/timing_report.tcl > $(LOGS)/timing_$${mode}_$$corner.log 2>&1 & \
 	    jobs="$$jobs $$!:$${mode}_$$corner"; \
 	  done; \
@@ -216,14 +222,14 @@ $(FINAL)/chebec_nlm.def: $(BUILD)/sums/final.sum
 
 # clock insertion delay and skew at each corner
 clock-report: $(FINAL)/chebec_nlm.def
-	DB_IN=$(ROUTED_DB) SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	DB_IN=$(ROUTED_DB) SDC=$(FUNC_SDC) SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
 
 # register clock arrivals on the estimates against the extracted wires of the same routed tree
 ESTIMATE_DB ?= $(ROUTED_DB)
 ESTIMATE_SPEF_DIR ?= $(FINAL)
 clock-estimate:
-	DB_IN=$(ESTIMATE_DB) SDC=constraints/func.sdc SPEF_DIR=$(ESTIMATE_SPEF_DIR) REPORTS=$(REPORTS) \
+	DB_IN=$(ESTIMATE_DB) SDC=$(FUNC_SDC) SPEF_DIR=$(ESTIMATE_SPEF_DIR) REPORTS=$(REPORTS) \
 	  $(PNR_RUN) scripts/clock_estimate.tcl
 
 clock: $(BUILD)/7_clock_tree.odb
@@ -236,7 +242,7 @@ QUIET_DIR ?= build/quiet
 quiet-sim:
 	@mkdir -p $(QUIET_DIR)
 	$(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/nlm_quiet_monitor.sv \
-	  --top chebec_nlm_tb +test=spatial > $(QUIET_DIR)/quiet.log 2>&1; status=$$?; \
+	  --top chebec_nlm_tb +test=spatial $(BENCH_ARGS) > $(QUIET_DIR)/quiet.log 2>&1; status=$$?; \
 	  grep -E "BENCH|QUIET|rror" $(QUIET_DIR)/quiet.log | tail -4; \
 	  [ $$status -eq 0 ] && grep -q "^QUIET PASS" $(QUIET_DIR)/quiet.log && grep -q "BENCH PASS" $(QUIET_DIR)/quiet.log
 .PHONY: quiet-sim
@@ -296,7 +302,7 @@ POWER_RUNS := workload idle spatial
 power: $(CHECK_DEF) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/power
 	for run in $(POWER_RUNS); do \
-	  $(GATE_SIM) $(SIM_RANDOM_START) $(CHECK_NETLIST) $(SIM_MODELS) $(BENCH_FILES) --top chebec_nlm_tb +test=$$run \
+	  $(GATE_SIM) $(SIM_RANDOM_START) $(CHECK_NETLIST) $(SIM_MODELS) $(BENCH_FILES) --top chebec_nlm_tb +test=$$run $(BENCH_ARGS) \
 	    $(call SIM_ACTIVITY,$(CHECK_DIR)/power/$$run.saif,chebec_nlm_tb.dut) > $(CHECK_DIR)/power/$$run.log 2>&1 && \
 	    grep -q "BENCH PASS" $(CHECK_DIR)/power/$$run.log || { tail -5 $(CHECK_DIR)/power/$$run.log; exit 1; }; \
 	done
@@ -329,7 +335,7 @@ power-recovery-trial: $(BUILD)/10_eco.odb $(FINAL_DEF)
 	  test -f $(POWER_SAIF_DIR)/$$run.saif || { echo "power-recovery-trial: no $$run activity, run make power first"; exit 1; }; \
 	done
 	@mkdir -p $(RECOVERY_DIR)
-	DB_IN=$(BUILD)/10_eco.odb SDC=constraints/func.sdc SPEF_DIR=$(FINAL) REPORTS=$(RECOVERY_DIR) \
+	DB_IN=$(BUILD)/10_eco.odb SDC=$(FUNC_SDC) SPEF_DIR=$(FINAL) REPORTS=$(RECOVERY_DIR) \
 	  DEF_OUT=$(RECOVERY_DIR)/trial.def RECOVERY_MARGIN=$(RECOVERY_MARGIN) RECOVERY_PERCENT=$(RECOVERY_PERCENT) \
 	  $(PNR_RUN) -log $(RECOVERY_DIR)/trial.log scripts/power_recovery_trial.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(RECOVERY_DIR)/trial.log; exit 1)
@@ -376,12 +382,39 @@ spares: $(BUILD)/6_detail_place.odb
 
 checks: reset-sim scan-sim gated topmetal2 spares power
 
+# the worst paths of setup at the slow corner and of hold at the fast one in the functional mode, one path an
+# endpoint, sorted by class, unit and cause by scripts/path_classes.py; a placed database is timed on the placement
+# estimates with ideal clocks (PATH_DB=$(BUILD)/6_detail_place.odb PATH_SPEF_DIR= PATH_CLOCK_TREE=0)
+PATH_DB ?= $(ROUTED_DB)
+PATH_SPEF_DIR ?= $(FINAL)
+PATH_CLOCK_TREE ?= 1
+PATH_COUNT ?= 200
+PATH_DIR ?= $(REPORTS)/paths
+# It reads the database as it stands and builds nothing, so that it can time one layout under another grade's SDC.
+path-classes:
+	@test -f $(PATH_DB) || { echo "path-classes: no database $(PATH_DB)"; exit 1; }
+	@mkdir -p $(PATH_DIR)
+	@jobs=""; \
+	for check in setup:slow hold:fast; do \
+	  name=$${check%%:*}_$${check#*:}; \
+	  DB_IN=$(PATH_DB) SPEF_DIR=$(PATH_SPEF_DIR) CLOCK_TREE=$(PATH_CLOCK_TREE) SDC=$(FUNC_SDC) CHECK=$${check%%:*} \
+	    CORNER=$${check#*:} COUNT=$(PATH_COUNT) OUT=$(PATH_DIR)/$$name REPORTS=$(PATH_DIR) \
+	    $(PNR_RUN) -log $(PATH_DIR)/$$name.log scripts/path_classes.tcl > /dev/null 2>&1 & \
+	  jobs="$$jobs $$!:$$name"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $${job%%:*} || { tail -20 $(PATH_DIR)/$${job#*:}.log; status=1; }; done; \
+	[ $$status -eq 0 ]
+	$(PYTHON) scripts/path_classes.py $(PATH_DIR)/setup_slow $(PATH_DIR)/hold_fast \
+	  > $(PATH_DIR)/classes.txt; status=$$?; cat $(PATH_DIR)/classes.txt; [ $$status -eq 0 ]
+.PHONY: path-classes
+
 # routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
 # An SDC object that matches nothing is only warned of, so the log is read for it.
 route-check: $(FINAL)/chebec_nlm.def
 	@for mode in func shift; do \
 	  log=$(LOGS)/route_check_$$mode.log; \
-	  DB_IN=$(ROUTED_DB) SDC=constraints/$$mode.sdc SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
+	  DB_IN=$(ROUTED_DB) SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) SPEF_DIR=$(FINAL) REPORTS=$(REPORTS) \
 	    $(PNR_RUN) -log $$log scripts/route_check.tcl > /dev/null 2>&1; status=$$?; \
 	  echo "mode $$mode"; grep -E "^(PASS|FAIL)" $$log; \
 	  unmatched=$$(grep -cE "STA-0(363|366|473)|not found" $$log); \
@@ -395,7 +428,7 @@ route-check: $(FINAL)/chebec_nlm.def
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 # the whole sign-off: every layout stage to GDS, the project's own checks, the hand-off views, then the sign-off
-# command, for release 1.1 and then for the metal-only change of release 1.2 on it
+# command, for release 1.1, for the metal-only change of release 1.2 on it and for the 180 MHz grade
 signoff: $(FINAL_DEF)
 	@status=0; \
 	for step in clock-report route-check checks views; do \
@@ -403,11 +436,29 @@ signoff: $(FINAL_DEF)
 	done; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: eco-signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory release-layouts || { echo "make signoff: release-layouts failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-signoff || { echo "make signoff: grade-signoff failed"; status=1; }; \
 	exit $$status
 .PHONY: signoff
+
+# the final DEFs of releases 1.1 and 1.2, byte for byte as their release runs built them (r30 and r33)
+RELEASE_1_1_DEF := 62d2acff66d3da6da0f06924b9cd04da1a75ac8e5585440ff5aba66a4bab2ced
+RELEASE_1_2_DEF := 543ea48acd5a44900f8c426bf62b5242fad4208b77c676bc12c245eb874196ca
+release-layouts: $(FINAL_DEF) eco-final
+	@status=0; \
+	for pair in $(FINAL_DEF):$(RELEASE_1_1_DEF) $(ECO_BUILD)/final/$(DESIGN).def:$(RELEASE_1_2_DEF); do \
+	  file=$${pair%%:*}; wanted=$${pair#*:}; found=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$found" = "$$wanted" ]; then echo "$$file: sha256 $$found as released"; \
+	  else echo "$$file: sha256 $$found, released $$wanted"; status=1; fi; \
+	done; \
+	exit $$status
+.PHONY: release-layouts
 
 # hand-off views
 include views.mk
 
 # metal-only change of release 1.2
 include eco.mk
+
+# the 180 MHz grade of release 1.3
+include grade.mk

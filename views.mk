@@ -44,7 +44,10 @@ $(FINAL)/$(DESIGN).%.spef: $(FINAL_DEF) ;
 $(VIEWS)/$(DESIGN).%.spef: $(VIEW_SPEF_DIR)/$(DESIGN).%.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+$(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -56,7 +59,7 @@ $(VIEW_PINS) &: $(FINAL_DEF) scripts/pin_table.py
 # timing views, one session for each corner
 # The views' SDC drops set_driving_cell, because the model would count that slow-corner driver into the arcs of
 # every corner.
-$(VIEWS)/func_views.sdc: constraints/func.sdc
+$(VIEWS)/func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -106,6 +109,6 @@ views: $(VIEW_FILES) $(VIEW_TIMING)
 	  --block-timing $(addprefix $(VIEW_CHECK)/block_,$(addsuffix .csv,$(VIEW_CORNERS))) \
 	  --view-timing $(addprefix $(VIEW_CHECK)/view_,$(addsuffix .csv,$(VIEW_CORNERS))) \
 	  --tolerance $(VIEW_TOLERANCE) --not-compared $(VIEW_NOT_COMPARED) --spef $(VIEW_SPEF) \
-	  --sdc $(VIEW_SDC) --sdc-source constraints/func.sdc constraints/shift.sdc > $(VIEW_CHECK)/check.log 2>&1; \
+	  --sdc $(VIEW_SDC) --sdc-source $(FUNC_SDC) $(SHIFT_SDC) > $(VIEW_CHECK)/check.log 2>&1; \
 	  status=$$?; cat $(VIEW_CHECK)/check.log; exit $$status
 .PHONY: views

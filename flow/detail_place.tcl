@@ -11,9 +11,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair on placement wires
 # The reset tree and the long wires to the strips are only timed once placed, so they are repaired here ahead of
-# the clock tree. Logic cones are kept as synthesis built them.
+# the clock tree. Logic cones are kept as synthesis built them unless setup_repair_logic lets the repair rebuild them.
 estimate_parasitics -placement
-repair_timing -setup -skip_remap
+repair_timing -setup {*}$setup_repair_logic
 
 # legal placement
 source flow/regions.tcl
@@ -28,7 +28,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_remap
+repair_timing -setup {*}$setup_repair_logic
 adopt_into_regions
 detailed_placement
 check_placement

@@ -33,7 +33,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # path, so they are set aside while the rest is repaired.
 set macro_reads [get_cells -hierarchical *u_sram.u_macro]
 set_false_path -from $macro_reads
-repair_timing -setup -skip_remap -setup_margin $eco_setup_margin
+repair_timing -setup {*}$setup_repair_logic -setup_margin $eco_setup_margin
 unset_path_exceptions -from $macro_reads
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

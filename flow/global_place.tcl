@@ -80,6 +80,11 @@ puts "capture registers placed at macro pins: $captured"
 # timing- and routability-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# the windows' copies of the issued cycle at their loads, where a grade's settings ask for it
+if {[info exists select_copies_at_loads] && $select_copies_at_loads} {
+  source flow/select_copies.tcl
+}
+
 # scan chains
 # The flip-flops are cut into equal vertical slices by placement, one chain each. A chain runs up the west half
 # of its slice and down the east half in bands of alternating direction, so it starts and ends near the south

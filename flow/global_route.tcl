@@ -50,7 +50,7 @@ timing_summary global_route $::env(REPORTS)/global_route_before_repair.txt
 # Only the nets that it changes are routed again, because a full second route put the overflow back in places
 # that the first had cleared.
 global_route -start_incremental
-repair_timing -setup -skip_remap -setup_margin $setup_margin
+repair_timing -setup {*}$setup_repair_logic -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -97,6 +97,8 @@ set hold_margin 0.1
 # At global route the estimates read the worst paths 0.3 to 0.4 ns worse than extraction does, so repair before
 # routing aims at no margin, and the repair on extracted wires keeps its own.
 set setup_margin 0.0
+# Setup repair keeps the logic cones as synthesis built them; a grade may let it rebuild them.
+set setup_repair_logic {-skip_remap}
 
 # global route
 # Metal2 is cut by 0.55 more where cells stand, which leaves 5 of its 15 tracks in a gcell for their pins. The die

@@ -29,6 +29,10 @@ foreach {kind delay} {setup max hold min} {
 }
 puts $out [format "%s %s setup tns %.3f ns" $mode $role [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $out [format "%s %s hold tns %.3f ns" $mode $role [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach {kind delay} {setup max hold min} {
+  set near [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.1]
+  puts $out [format "%s %s %s endpoints within 0.1 ns %d" $mode $role $kind [llength $near]]
+}
 close $out
 
 set paths $::env(REPORTS)/final_paths_${mode}_$corner.rpt

@@ -8,7 +8,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $::env(DEF)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # parasitics
 # Only the routed design has a SPEF, and it also has its clock tree, so its clocks are propagated.

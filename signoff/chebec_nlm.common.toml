@@ -1,14 +1,6 @@
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # scan ports carry nothing in operation; they take the budget of the adjacent stream ports
 [[timing.port]]
 name = "scan_*"

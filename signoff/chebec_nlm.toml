@@ -5,6 +5,15 @@ design = "design.json"
 [vars]
 build = "build/chebec_nlm"
 
+# the modes, each with its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$build/synth/chebec_nlm.v"
 def = "$build/final/chebec_nlm.def"

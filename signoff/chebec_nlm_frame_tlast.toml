@@ -7,6 +7,15 @@ design = "eco/frame_tlast/design.json"
 build = "build/chebec_nlm_frame_tlast"
 base = "build/chebec_nlm"
 
+# the modes, each with its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$build/synth/chebec_nlm.v"
 def = "$build/final/chebec_nlm.def"
