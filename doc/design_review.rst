@@ -304,3 +304,99 @@ frame that drains during the overlap with the next one. The change takes the
 flag from the sequencer's early stream, which counts the rows of each frame
 with that frame's own settings, and ``sizes`` runs frames of different heights
 back to back through the overlap.
+
+Release 1.3 timing plan of the 180 MHz grade
+--------------------------------------------
+
+The timing plan of the 180 MHz grade (see the grade's section of
+:doc:`specification`) changes the clocking of the block, so it was reviewed
+by one reviewer who was given the requirements, the specification and the
+grade's targets alone, and who worked each class of path through at the slow
+and fast corners in the functional and shift modes. The figures of the
+failing cases are the plan's, taken on the 1.1 layout timed at 5.555 ns
+(record r34). The fixes were taken into the grade's flow and plan, and the
+runs named below show them on the grade's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The macros' clock lead moves slack one for one between the read and
+       the SRAM inputs. At the 1.1 lead of 0.658 ns they had -0.059 and
+       +0.011 ns, a sum of -0.048 ns that no lead closes, and the plan gave a
+       floor of 0.72 ns but no ceiling.
+     - serious
+     - The grade repairs the inputs at 5.555 ns, which took them to +0.87 ns
+       at a lead of 0.68 ns (r36). The branch keeps its floor (0.6 ns in
+       the grade's settings), and a macro whose read still misses gets a
+       later clock for its own capture bank, up to three buffers behind the
+       bank's clock gate, only while the paths out of the bank keep 0.5 ns.
+       ``make grade-paths`` prints the read and the inputs of every macro.
+     - r37: reads +0.137 to +0.430 ns, inputs +0.772 to +1.335 ns at the slow
+       corner; hold into the macros +0.254 ns and out of them +1.329 ns at
+       the fast corner
+   * - G2
+     - The plan had no row for the reset. The bound on ``rst_n`` is scaled
+       with the period (2.75 ns) while the port budgets are not, and the
+       synchronized release must meet recovery at every reset flip-flop in
+       one cycle.
+     - moderate
+     - The bound is internal: ``rst_n`` reaches only the two synchronizer
+       stages in the functional mode, and the chip's arrival of the reset is
+       not timed against the core clock, so half the period stands. The plan
+       gains rows for ``rst_n`` to the synchronizer and for the release
+       (recovery at slow, removal at fast).
+     - r37: ``rst_n`` +2.036 ns, release +1.245 ns (recovery, slow) and
+       +0.331 ns (removal, fast)
+   * - G3
+     - Moving the window-1 select copies to their loads could move their
+       clock gate, whose enable class had +0.004 ns.
+     - moderate
+     - The move takes only the flip-flops. Their gate stays where placement
+       put it, and the clock tree reaches the moved flip-flops from it.
+     - r37: clock gates' enables +0.600 ns, select copies' inputs +2.394 ns,
+       window-1 select +0.346 ns
+   * - G4
+     - The accumulator missed by 0.380 ns with no split into logic and wire
+       and no fallback, and the lanes' products, the division and the
+       reciprocal codes missed by up to 0.258 ns.
+     - moderate
+     - The grade synthesizes at 5.555 ns and its setup repair may rebuild
+       logic cones. A register stage in the accumulator (latency 40) stays
+       the fallback and was not needed.
+     - r37: accumulator +0.158 ns, every other register path above it;
+       latency 39
+   * - G5
+     - The plan gave hold at the fast corner alone and left out the shift
+       mode, though the grade has a new tree and new chains.
+     - moderate
+     - The final stage times both modes at all three corners, and the
+       grade's figures are given for each.
+     - r37: hold +0.302, +0.192 and +0.103 ns at slow, typical and fast in
+       both modes; shift setup +25.38 ns
+   * - G6
+     - Synthesis and repair at 5.555 ns grow the cells in the frozen
+       outline, which raises utilization and power, with no estimate.
+     - moderate
+     - The grade's cells, utilization and power are recorded against 1.2's
+       and judged against the grade's limits.
+     - r37 and the README's table of the grade
+   * - G7
+     - A new implementation changes the antenna figures of the abstract's
+       pins, so the LEF cannot equal 1.1's byte for byte.
+     - minor
+     - ``make grade-lef`` requires every line but the antenna figures to equal
+       1.1's (outline, pins, layers, shapes, obstructions) and lists the
+       antenna figures that differ, pin by pin. 1.2's abstract equals 1.1's.
+     - ``make grade-lef`` in the release run of 1.3
+
+The reviewer could not check the SRAM's minimum cycle time and pulse widths
+at 5.555 ns from these documents. The macro's slow Liberty view is read by
+the timer and by the sign-off command, whose pulse-width checks on the
+macros' clock pins pass in r37.

@@ -374,6 +374,53 @@ View                            Change in 1.2
 The LEF, the pin table and both SDC files are the same as those of 1.1, byte
 for byte (run r31), so the chip's floorplan, pins and constraints stay.
 
+The 180 MHz grade
+-----------------
+
+Release 1.3 adds ``chebec_nlm_180``, a grade of the block for a core clock of
+180 MHz at the slow corner (5.555 ns), with the function of release 1.2. It
+is a new implementation on all layers in the same outline, with the same
+ports, pin shapes, pin positions and pin order. ``make grade-final`` builds
+it into ``build/chebec_nlm_180`` and ``make grade-checks`` builds and checks
+its views in ``build/chebec_nlm_180/views``, under the same file names as the
+160 MHz block's.
+
+An integrator who holds the views of 1.2 and moves to the faster grade
+replaces these:
+
+==============================  ======================================================
+View                            Change in the grade
+==============================  ======================================================
+``chebec_nlm.gds``              every layer
+``chebec_nlm.v``,               a new netlist of the same ports
+``chebec_nlm_lvs.v``
+``chebec_nlm.<corner>.spef``    new parasitics
+``chebec_nlm_<corner>.lib``     new arc values, the same arcs and pins
+``chebec_nlm_func.sdc``         the clock at 5.555 ns and the bound on ``rst_n`` at
+                                2.75 ns; everything else as the block's
+``chebec_nlm.lef``              the same outline, pins, shapes, layers and
+                                obstructions; the pins' antenna figures differ
+==============================  ======================================================
+
+These stay: the floorplan slot and the pins (``chebec_nlm_pins.csv`` is the
+same file), the supply connection on TopMetal1, the port budgets of Port
+timing in nanoseconds, the shift mode and its constraints
+(``chebec_nlm_shift.sdc`` is the same file), the scan pins and eight chains of
+2,113 flip-flops, the reset and its synchronizer, and the interface of
+release 1.2. The grade's clock tree arrives at its registers at a mean of
+2.10 ns at the slow corner and 0.94 ns at the fast corner (run r37), against
+2.56 and 1.09 ns for 1.2, so the chip registers that talk to the grade are
+clocked that much later than its ``clk`` pin, as Clock and reset describes,
+or the difference is budgeted. The macros''
+capture banks in the north strip take a later clock (two or three buffers
+after each bank's gate), so the block's registers spread from 1.96 to
+2.43 ns at the slow corner. The spare cells are placed by the same rules as
+in 1.1, under the same names, at the grade's own positions.
+
+The grade's power at 180 MHz, from the same check with the bench run at
+5.555 ns, is 157.76 mW for the workload, 6.92 mW idle (4.4%) and 86.24 mW
+spatial-only (54.7%), with 10.68 mW more in the SRAM macros (run r37).
+
 Frame-store DMA
 ---------------
 

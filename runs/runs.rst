@@ -320,3 +320,47 @@ overflowing gcell edges. Area is the die.
      - 0 (extra rules on 1.1 in r29)
      - 4.912
      - :doc:`r33_release_1_2`
+   * - r34
+     - the r30 layout of 1.1, timed at 5.555 ns
+     - timing plan of the 180 MHz grade: worst path of each class, 200 worst setup and hold paths
+     - 123,580 (synthesis)
+     - -0.380
+     - not read
+     - +0.103 (fast)
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r34_grade_timing_plan`
+   * - r35
+     - 47d37b9, grade with 1.1's settings, eight threads
+     - the grade's trial: synthesis at 5.555 ns, placement, routed to the final stage
+     - 126,579 (synthesis)
+     - -0.295
+     - -48.3
+     - +0.103 (both modes)
+     - not kept (log overwritten by r36)
+     - 0 router markers
+     - 4.912
+     - :doc:`r35_grade_trial`
+   * - r36
+     - 47d37b9, grade with the macro lead, the select copies and logic repair
+     - final stage of the grade
+     - 126,579 (synthesis)
+     - -0.139
+     - -14.1
+     - +0.103 (both modes)
+     - 2 tracks, after repair not read
+     - 0 router markers
+     - 4.912
+     - :doc:`r36_grade_lead_and_selects`
+   * - r37
+     - 47d37b9, grade with later clocks for the north capture banks
+     - final stage and the own checks of the grade; sign-off command without drc, with ``--record``
+     - 126,579 (synthesis)
+     - +0.137
+     - 0
+     - +0.103 (both modes)
+     - 4 tracks, 8 after repair
+     - 0 router markers
+     - 4.912
+     - :doc:`r37_grade_closure`

@@ -14,6 +14,21 @@ chebec_nlm,setup_slack_ns,0.316323
 chebec_nlm,synth_cells,123580
 chebec_nlm,timed_endpoints,71393
 chebec_nlm,wire_length_um,7.94095e+06
+chebec_nlm_180,bench_cycles_per_pixel,4.999
+chebec_nlm_180,bench_latency_cycles,39
+chebec_nlm_180,cell_area_um2,2.44308e+06
+chebec_nlm_180,core_area_um2,4.8178e+06
+chebec_nlm_180,die_area_um2,4.91238e+06
+chebec_nlm_180,excepted_endpoints,6
+chebec_nlm_180,exceptions,6
+chebec_nlm_180,hold_slack_ns,0.102625
+chebec_nlm_180,max_delays_ns,2.75
+chebec_nlm_180,period_ns,5.555
+chebec_nlm_180,power_mw,198.801
+chebec_nlm_180,setup_slack_ns,0.137349
+chebec_nlm_180,synth_cells,126567
+chebec_nlm_180,timed_endpoints,71393
+chebec_nlm_180,wire_length_um,8.04572e+06
 chebec_nlm_frame_tlast,bench_cycles_per_pixel,4.999
 chebec_nlm_frame_tlast,bench_latency_cycles,39
 chebec_nlm_frame_tlast,cell_area_um2,2.42655e+06
