@@ -16,7 +16,8 @@ Ports
 =================  =========  =====  =====  ============  =====================================================
 Port               Direction  Width  Edge   Registered    Function
 =================  =========  =====  =====  ============  =====================================================
-``clk``            in         1      south  clock         core clock, 160 MHz in operation, 25 MHz in scan shift
+``clk``            in         1      south  clock         core clock, 160 MHz in operation (180 MHz in the
+                                                           ``chebec_nlm_180`` grade), 25 MHz in scan shift
 ``rst_n``          in         1      south  synchronizer  asynchronous reset, active low
 ``test_mode``      in         1      south  no            scan test, bypasses the reset synchronizer, 0 in operation
 ``scan_en``        in         1      south  no            scan shift enable, 0 in operation
