@@ -397,6 +397,10 @@ runs named below show them on the grade's layout.
      - ``make grade-lef`` in the release run of 1.3
 
 The reviewer could not check the SRAM's minimum cycle time and pulse widths
-at 5.555 ns from these documents. The macro's slow Liberty view is read by
-the timer and by the sign-off command, whose pulse-width checks on the
-macros' clock pins pass in r37.
+at 5.555 ns from these documents. The macro's slow Liberty view gives
+minimum pulse widths for its clock, which the sign-off command's pulse-width
+checks read with every other clock pin, and they pass in every mode and
+corner of the grade (r38, worst 2.30 ns at the slow corner, on a
+flip-flop's clock pin). The view gives no minimum period, so the macro's
+cycle time at 5.555 ns rests on the kit's characterization, which no check
+here reads.

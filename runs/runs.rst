@@ -334,7 +334,7 @@ overflowing gcell edges. Area is the die.
    * - r35
      - 47d37b9, grade with 1.1's settings, eight threads
      - the grade's trial: synthesis at 5.555 ns, placement, routed to the final stage
-     - 126,579 (synthesis)
+     - 126,567 (synthesis)
      - -0.295
      - -48.3
      - +0.103 (both modes)
@@ -345,7 +345,7 @@ overflowing gcell edges. Area is the die.
    * - r36
      - 47d37b9, grade with the macro lead, the select copies and logic repair
      - final stage of the grade
-     - 126,579 (synthesis)
+     - 126,567 (synthesis)
      - -0.139
      - -14.1
      - +0.103 (both modes)
@@ -356,7 +356,7 @@ overflowing gcell edges. Area is the die.
    * - r37
      - 47d37b9, grade with later clocks for the north capture banks
      - final stage and the own checks of the grade; sign-off command without drc, with ``--record``
-     - 126,579 (synthesis)
+     - 126,567 (synthesis)
      - +0.137
      - 0
      - +0.103 (both modes)
@@ -364,3 +364,15 @@ overflowing gcell edges. Area is the die.
      - 0 router markers
      - 4.912
      - :doc:`r37_grade_closure`
+   * - r38
+     - f5d3b0c, clean checkout, eight threads, alone
+     - whole sign-off with release bars, three configurations: SIGNOFF PASS for 1.1 (30 passed), the 1.2 change
+       (31 passed) and the 180 MHz grade (31 passed), release 1.3; 1.1 and 1.2 final DEFs as released
+     - 123,580 (1.1), 123,583 (1.2), 126,567 (grade)
+     - +0.316 (1.1), +0.137 (grade)
+     - 0
+     - +0.103 (all, both modes)
+     - 7 / 12 (1.1), 4 / 8 (grade)
+     - 0 (main rules; extra rules in r39)
+     - 4.912
+     - :doc:`r38_release_1_3`
