@@ -97,5 +97,6 @@ cells.
 Not run
 -------
 
-The kit's extra DRC rules, which a release run leaves out, were not run on
-the 1.2 layout. The sign-off command checks no density.
+The kit's extra DRC rules, which a release run leaves out, were run on the
+grade's layout after this run (r39, no marker) and not on the 1.2 layout.
+The sign-off command checks no density.

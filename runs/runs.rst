@@ -376,3 +376,14 @@ overflowing gcell edges. Area is the die.
      - 0 (main rules; extra rules in r39)
      - 4.912
      - :doc:`r38_release_1_3`
+   * - r39
+     - r38's build of the grade (layout of r37), alone
+     - the kit's whole DRC deck with the extra rules on the grade's layout (``--only drc``)
+     - 126,567 (grade)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - 4.912
+     - :doc:`r39_grade_extra_rules`
