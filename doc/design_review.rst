@@ -404,3 +404,141 @@ corner of the grade (r38, worst 2.30 ns at the slow corner, on a
 flip-flop's clock pin). The view gives no minimum period, so the macro's
 cycle time at 5.555 ns rests on the kit's characterization, which no check
 here reads.
+
+Release 2.0 memory self-test
+----------------------------
+
+The plan of release 2.0 (see the specification's section on the memory
+self-test) was reviewed twice. The first reading, of the plan against the
+requirements, the SRAM's data sheet, model and Liberty and the released
+documents and RTL, found B1 to B5, and the plan was fixed for each before
+the specification was written. The second reading, of the specification
+and the interface against the requirements and the macro's views, found B6
+to B12, and both documents were changed for each. The bench runs named
+below are runs of 2.0's testbench, and the fault runs are runs of the
+project's own self-test bench (``make bist-faults``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A netlist started at all ones leaves ``A_BIST_EN`` high after reset,
+       and the functional port then does nothing.
+     - serious
+     - Every register that drives ``A_BIST_EN`` or a memory enable is reset
+       to 0 by the synchronized reset, and a reset in the middle of a run
+       drops them at once.
+     - reset simulation with ``A_BIST_EN`` and ``A_BIST_MEN`` of all twelve
+       macros checked; the bench's gate-level runs from all ones and random
+       starts; a reset in the middle of a run, then a frame checked against
+       the model
+   * - B2
+     - ``A_BIST_CLK`` on any net but the macro branch loses the 0.66 ns
+       lead, so a self-test read misses by 0.02 to 0.13 ns, and the
+       Liberty's only read arc starts at ``A_CLK``, so sign-off would not
+       see it.
+     - serious
+     - ``A_BIST_CLK`` is on the same ungated net as ``A_CLK``, both pins on
+       the macro's branch.
+     - a final-stage check that each macro's two clock pins share one net;
+       the clock report lists both pins at both corners
+   * - B3
+     - A start under an output stall withdrew the offered beat, which
+       AXI4-Stream allows only in reset.
+     - serious
+     - The output register stays on the block's reset, so the held beat
+       stays offered until taken. The abandoned frame ends without
+       ``m_out_tlast``.
+     - a start under an output stall at every beat position of a frame,
+       with an AXI4-Stream assertion on ``m_out_*`` outside reset
+   * - B4
+     - A sticky bit beside a north macro drives a south pin about 3.3 mm
+       away, about 2 ns of the 2.2 ns left after the 3.1 ns budget.
+     - serious
+     - ``mbist_start`` is registered at its pin and acts a cycle later.
+       ``mbist_done`` and ``mbist_fail`` come from registers beside their
+       pins, and ``mbist_done`` rises after the copy.
+     - sign-off slack of the ``mbist_*`` ports in both modes at every corner
+   * - B5
+     - Scan capture could change ``A_BIST_EN`` with an access in the next
+       cycle, against the data sheet's rule of no access in the cycle
+       before and after it changes.
+     - serious
+     - While ``test_mode`` is high, ``A_BIST_EN`` and ``A_BIST_MEN`` are 0
+       at every macro.
+     - a gate-level shift and capture with a monitor at every macro that
+       fails on an access within a cycle of an ``A_BIST_EN`` change; the
+       same monitor in the self-test and reset runs
+   * - B6
+     - With ``m_out_tready`` low, a run cleared the output pixels while
+       ``m_out_tvalid`` and ``m_out_tlast`` stayed high, so the DMA would
+       take four zero pixels that close a frame.
+     - serious
+     - The whole output register stays on the block's reset. Its pixels
+       have no reset and load only when a beat is taken, and the
+       specification lists them.
+     - the bench's run of a start under an output stall, with a held beat
+       that carries ``m_out_tlast`` and stability of ``m_out_tdata``,
+       ``m_out_tlast`` and ``m_out_tuser`` asserted while it waits
+   * - B7
+     - A legal configuration beat accepted at ``S + 1`` sits in the pin
+       register when the function's reset clears it, so it never reaches
+       the shadow register, though the interface promised it.
+     - moderate
+     - The valid registers at the input pins stay on the block's reset, so
+       the beat reaches the shadow register at ``S + 2``, as the interface
+       promises.
+     - the bench's configuration beats at the edges around the start, then
+       a frame without a configuration beat checked against the model
+   * - B8
+     - A controller that lowers ``mbist_start`` to be sampled low at
+       ``S + 5128`` sees ``mbist_fail`` load the result, though the
+       interface said it stays clear for every abandoned run.
+     - minor
+     - The interface gives the cases: clear up to ``S + 5127``, loaded at
+       ``S + 5128`` without ``mbist_done``, and ``A_BIST_EN`` low from
+       ``F + 5`` or ``S + 5128``, whichever comes first.
+     - the bench's abandoned runs at early and late edges, with the
+       monitor
+   * - B9
+     - No check times ``A_BIST_EN``: the Liberty has no timing group on it,
+       so its 1.3 mm net from the strip stage is not an endpoint, and the
+       two empty cycles rest on no constraint.
+     - moderate
+     - The functional constraints bound the path to each ``A_BIST_EN`` pin
+       to one clock period, with a written reason. The specification says
+       that a reset during a run breaks the data sheet's rule harmlessly.
+     - sign-off timing of the twelve ``A_BIST_EN`` paths at every corner
+   * - B10
+     - The power estimate left out the 576 test data pins, which toggle in
+       about 70% of the cycles (about 8 mW), and said that the function's
+       clock gates stay shut, which would keep the capture banks from
+       loading a self-test read.
+     - minor
+     - The estimate is about 91 mW for the macros. The capture banks' gates
+       open on every self-test read.
+     - the fault-free run, and the power check on the self-test run with
+       the macros' figure
+   * - B11
+     - The checkerboard is logical: the macro interleaves the bits of a
+       word and maps the low address bits to columns, so vertical
+       neighbours in the array hold equal values, and coupling between bits
+       of one word was claimed without support.
+     - minor
+     - The specification calls the pattern logical and does not claim
+       coupling between bits of one word.
+     - none needed beyond the fault bench
+   * - B12
+     - The interface said that every memory enable is low while
+       ``test_mode`` is high, but scan capture drives the functional
+       ``A_MEN`` from scanned registers, so a monitor written from it
+       would fail.
+     - minor
+     - The interface names ``A_BIST_EN`` and ``A_BIST_MEN``.
+     - the gate-level shift and capture with the monitor

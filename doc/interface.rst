@@ -38,6 +38,10 @@ Port               Direction  Width  Edge   Registered    Function
 ``m_out_tready``   in         1      west   no            output beat can be accepted
 ``m_out_tlast``    out        1      west   yes           last beat of a frame
 ``m_out_tuser``    out        1      west   yes           first beat of a frame
+``mbist_start``    in         1      south  yes           memory self-test start and hold (release 2.0)
+``mbist_done``     out        1      south  yes           memory self-test finished (release 2.0)
+``mbist_fail``     out        12     south  yes           memory self-test result, one bit per macro
+                                                           (release 2.0)
 =================  =========  =====  =====  ============  =====================================================
 
 A registered input drives one flip-flop with no logic in between, and a
@@ -297,6 +301,112 @@ and must discard a packet of fewer than ``W * H / 4`` beats. The sink of
 ``m_out_*`` must accept ``m_out_tvalid`` falling without a transfer at reset,
 which AXI4-Stream allows only there. After a reset of the block alone, the
 sources restart their streams from a start of frame.
+
+Memory self-test
+----------------
+
+Release 2.0 adds a built-in self-test of the twelve line-buffer SRAMs. A
+chip test controller starts it on ``mbist_start`` and reads the result on
+``mbist_done`` and ``mbist_fail``. The self-test runs in operation, with
+``test_mode`` and ``scan_en`` low, at the core clock. Releases 1.1 to 1.3
+have none of these ports.
+
+A run takes these steps:
+
+1. The test controller holds ``test_mode`` and ``scan_en`` low and raises
+   ``mbist_start``. It keeps ``mbist_start`` high for the whole run.
+2. The block stops both input ports, abandons the frames in flight, and
+   tests every macro. A beat already offered on ``m_out_*`` stays offered
+   until it is taken.
+3. ``mbist_done`` rises 5,129 cycles after the first edge at which
+   ``mbist_start`` is sampled high. ``mbist_fail`` is valid from then on.
+4. The test controller reads ``mbist_fail`` and lowers ``mbist_start``. The
+   block returns to operation and waits for a start of frame, as after
+   reset, with the configuration in force kept.
+
+Number the rising edges of ``clk`` from edge ``S``, the first at which
+``mbist_start`` is sampled high after it was sampled low. A rise is taken
+only if the block is in operation, ``mbist_start`` was sampled low at some
+edge from edge 3 after the release of reset on (see Reset), and both
+``test_mode`` and ``scan_en`` are low at edge ``S + 1``. A rise while
+``mbist_done`` is high, during an abandoned run or while the block waits to
+return to operation is not taken. A rise that is not taken is ignored until
+``mbist_start`` falls and rises again.
+A taken run has these events:
+
+============================  ===================================================================
+Edge                          Event
+============================  ===================================================================
+``S``                         ``mbist_start`` is loaded into its pin register
+``S + 1``                     the run starts: ``mbist_fail`` clears and the block's function is
+                              held clear from this edge on
+``S + 2`` and later           ``s_cur_tready`` and ``s_prv_tready`` low, no new output beat, no
+                              access on the functional port of any macro
+``S + 4`` to ``S + 5127``     ``A_BIST_EN`` high at every macro
+``S + 6`` to ``S + 5125``     5,120 memory operations, one at every edge, at all twelve macros
+``S + 5128``                  ``mbist_fail`` loads the result
+``S + 5129``                  ``mbist_done`` rises
+============================  ===================================================================
+
+The edges of ``A_BIST_EN`` and of the operations are the ones at which the
+macros sample their pins. Each macro is written and read through its own
+test port (``A_BIST_EN`` high), which is clocked by the same net as its
+functional port. No functional input of a macro gains a multiplexer.
+
+``mbist_fail[6 f + m]`` is the result of macro ``m`` (0 to 5) of the line
+buffer of frame ``f`` (0 for the current frame in the north strip, 1 for the
+previous frame in the south strip), the instance
+``g_frame[f].u_line_buffer.g_macro[m].u_sram.u_macro``. A bit is set when at
+least one read of its macro differed from the expected word in at least one
+bit. It stays set until the next taken start or reset. ``mbist_done`` stays
+high until ``mbist_start`` falls.
+
+Now number the edges from ``F``, the first at which ``mbist_start`` is
+sampled low after a taken rise. If ``F`` is ``S + 5129`` or later, the run
+was complete. ``mbist_done`` falls after edge ``F + 1``, and the block
+returns to operation at the first edge from ``F + 1`` on at which
+``m_out_tvalid`` is low before the edge. If that edge is ``E``, the
+registers of the block first load at ``E + 1``, ``s_cur_tready`` is high
+after ``E + 1``, and a beat offered on the current-frame port is accepted at
+``E + 2``. ``mbist_fail`` keeps the result.
+
+If ``F`` is ``S + 5128`` or earlier, the run is abandoned and
+``mbist_done`` does not rise. Operations stop after edge ``F + 2`` (or after
+the last one, at ``S + 5125``), and ``A_BIST_EN`` is low at the macros from
+edge ``F + 5`` or ``S + 5128``, whichever comes first. ``mbist_fail`` stays
+clear if ``F`` is ``S + 5127`` or earlier. At ``F`` equal to ``S + 5128`` it
+loads the result at that edge, though ``mbist_done`` stays low. The block
+returns to operation at the first edge from ``F + 5`` on at which
+``m_out_tvalid`` is low before the edge, with the same count as above.
+
+On ``m_out_*`` a run keeps the handshake rules. A beat that is offered at
+edge ``S + 1`` and not taken stays offered, with its ``m_out_tdata``,
+``m_out_tlast`` and ``m_out_tuser`` unchanged, until it is taken, however
+long the run lasts. No other beat follows it. The
+frame in progress is cut short and ends without ``m_out_tlast``, unless the
+held beat carries it, exactly as after reset (see Reset). A beat transferred
+on ``s_cur_*`` or ``s_prv_*`` at edge ``S + 1`` or earlier belongs to the
+abandoned frames and is discarded. Beats offered later wait until the block
+returns to operation. After a run the sources restart their streams from a
+start of frame.
+
+The configuration in force is kept. A frame that starts after a run without
+a configuration beat takes the settings of the last legal configuration beat
+accepted at or before edge ``S + 1``, or the defaults if there was none
+since reset. Data beats accepted at edge ``S + 1`` are discarded. The contents of the line buffers are lost, and the block's
+output after a run does not depend on anything that it received before the
+run.
+
+Reset during a run ends it at once. ``A_BIST_EN`` and the memory enables of
+both ports fall with ``rst_n``, ``mbist_done`` and ``mbist_fail`` clear, and
+the block is as after any reset. ``mbist_start`` must then be sampled low
+before a new rise is taken. The contents of the macros are lost, so the
+data sheet's rule of no access in the cycle before an ``A_BIST_EN`` change
+does not apply to a reset. ``A_BIST_EN`` and ``A_BIST_MEN`` of every macro
+are low while ``test_mode`` is high, so scan shift and capture never reach
+the test port. The functional port's ``A_MEN`` follows the scan-loaded
+registers in capture, as in release 1.2. ``test_mode`` or ``scan_en`` rising during a run is
+outside the specification, and the result of such a run is not defined.
 
 Releases
 --------
