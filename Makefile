@@ -65,7 +65,7 @@ $(eval $(call content_sum,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(eval $(call content_sum,scan,$(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pins,$(BUILD)/2_scan.odb flow/pins.tcl flow/west_pins.txt $(FLOW_COMMON)))
 $(eval $(call content_sum,power_grid,$(BUILD)/3_pins.odb flow/power_grid.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/select_copies.tcl flow/spares.tcl $(FLOW_COMMON)))
+$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/select_copies.tcl flow/fixed_registers.tcl flow/mouth_units.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,detail_place,$(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl flow/channel_mouths.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt flow/pictures.tcl flow/settings.tcl))
@@ -265,6 +265,13 @@ KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SIM_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v
 GATE_SIM = $(SIM_RUN) $(SIM_GATE_OPTIONS) $(SIM_GATE_TIMESCALE) $(SIM_THREADS) $(CHECK_THREADS)
+# the reset and scan benches, each named after its top module, and a monitor compiled beside them; a revision with
+# other ports names its own
+RESET_TB ?= tests/chebec_nlm_reset_tb.sv
+SCAN_TB ?= tests/chebec_nlm_scan_tb.sv
+CHECK_MONITOR ?=
+RESET_TOP = $(basename $(notdir $(RESET_TB)))
+SCAN_TOP = $(basename $(notdir $(SCAN_TB)))
 .PHONY: reset-sim scan-sim power gated topmetal2 checks
 
 $(PLACED_NETLIST): $(BUILD)/6_detail_place.odb
@@ -273,14 +280,14 @@ $(PLACED_NETLIST): $(BUILD)/6_detail_place.odb
 # reset from X at the minimum length: RTL, synthesized netlist and the layout's netlist
 reset-sim: $(CHECK_SYNTH_NETLIST) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	$(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
-	  --top chebec_nlm_reset_tb $(SIM_THREADS) $(CHECK_THREADS) > $(CHECK_DIR)/reset_rtl.log 2>&1; \
+	$(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) $(CHECK_MONITOR) $(RESET_TB) \
+	  --top $(RESET_TOP) $(SIM_THREADS) $(CHECK_THREADS) > $(CHECK_DIR)/reset_rtl.log 2>&1; \
 	  rtl=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_rtl.log | sed "s/^/rtl: /"; \
-	$(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
-	  --top chebec_nlm_reset_tb > $(CHECK_DIR)/reset_netlist.log 2>&1; \
+	$(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(SIM_MODELS) $(CHECK_MONITOR) $(RESET_TB) \
+	  --top $(RESET_TOP) > $(CHECK_DIR)/reset_netlist.log 2>&1; \
 	  netlist=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_netlist.log | sed "s/^/netlist: /"; \
-	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) tests/chebec_nlm_reset_tb.sv \
-	  --top chebec_nlm_reset_tb > $(CHECK_DIR)/reset_layout.log 2>&1; \
+	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) $(CHECK_MONITOR) $(RESET_TB) \
+	  --top $(RESET_TOP) > $(CHECK_DIR)/reset_layout.log 2>&1; \
 	  layout=$$?; grep -E "^cycle|checked|RESET X" $(CHECK_DIR)/reset_layout.log | sed "s/^/layout: /"; \
 	grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_rtl.log && grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_netlist.log && \
 	  grep -q "RESET X CHECK PASS" $(CHECK_DIR)/reset_layout.log && [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ] && [ $$layout -eq 0 ]
@@ -291,7 +298,7 @@ scan-sim: $(CHECK_DEF) $(CHECK_NETLIST)
 	DEF=$(CHECK_DEF) CHAINS=$(CHECK_DIR)/chains.txt $(CHECK_PNR_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/chains.log 2>&1; \
 	  status=$$?; grep -E "^chain|flip-flops|SCAN CHAINS" $(CHECK_DIR)/chains.log || tail -12 $(CHECK_DIR)/chains.log; \
 	  [ $$status -eq 0 ]
-	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) tests/chebec_nlm_scan_tb.sv --top chebec_nlm_scan_tb \
+	$(GATE_SIM) $(CHECK_NETLIST) $(SIM_MODELS) $(CHECK_MONITOR) $(SCAN_TB) --top $(SCAN_TOP) \
 	  $$(awk '{printf "+length%d=%d ", $$1, $$2; if ($$3) printf "+invert%d ", $$1}' $(CHECK_DIR)/chains.txt) \
 	  > $(CHECK_DIR)/scan_sim.log 2>&1; status=$$?; tail -10 $(CHECK_DIR)/scan_sim.log; \
 	  [ $$status -eq 0 ] && grep -q "SCAN SHIFT PASS" $(CHECK_DIR)/scan_sim.log
@@ -427,26 +434,39 @@ route-check: $(FINAL)/chebec_nlm.def
 # --record or --release.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-# the whole sign-off: every layout stage to GDS, the project's own checks, the hand-off views, then the sign-off
-# command, for release 1.1, for the metal-only change of release 1.2 on it and for the 180 MHz grade
+# the whole sign-off of release 2.0: the released layouts of 1.1, 1.2 and the 180 MHz grade built again and compared
+# with their release runs' DEFs, then every layout stage of 2.0 to GDS, its own checks and views, and the sign-off
+# command on it
 signoff: $(FINAL_DEF)
 	@status=0; \
-	for step in clock-report route-check checks views; do \
+	for step in release-layouts bist-signoff; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: eco-signoff failed"; status=1; }; \
-	$(MAKE) --no-print-directory release-layouts || { echo "make signoff: release-layouts failed"; status=1; }; \
-	$(MAKE) --no-print-directory grade-signoff || { echo "make signoff: grade-signoff failed"; status=1; }; \
 	exit $$status
-.PHONY: signoff
 
-# the final DEFs of releases 1.1 and 1.2, byte for byte as their release runs built them (r30 and r33)
+# the whole sign-off of release 1.3: every layout stage to GDS, the project's own checks, the hand-off views, then
+# the sign-off command, for release 1.1, for the metal-only change of release 1.2 on it and for the 180 MHz grade
+signoff-1.3: $(FINAL_DEF)
+	@status=0; \
+	for step in clock-report route-check checks views; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff-1.3: $$step failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff-1.3: eco-signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory release-layouts || { echo "make signoff-1.3: release-layouts failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-signoff || { echo "make signoff-1.3: grade-signoff failed"; status=1; }; \
+	exit $$status
+.PHONY: signoff signoff-1.3
+
+# the final DEFs of releases 1.1, 1.2 and the 180 MHz grade, byte for byte as their release runs built them (r30,
+# r33 and r38)
 RELEASE_1_1_DEF := 62d2acff66d3da6da0f06924b9cd04da1a75ac8e5585440ff5aba66a4bab2ced
 RELEASE_1_2_DEF := 543ea48acd5a44900f8c426bf62b5242fad4208b77c676bc12c245eb874196ca
-release-layouts: $(FINAL_DEF) eco-final
+RELEASE_GRADE_DEF := bd70a320d775e62bafacac072cf27df41b4c7bb53102aa580345400ed8b2c44b
+release-layouts: $(FINAL_DEF) eco-final grade-final
 	@status=0; \
-	for pair in $(FINAL_DEF):$(RELEASE_1_1_DEF) $(ECO_BUILD)/final/$(DESIGN).def:$(RELEASE_1_2_DEF); do \
+	for pair in $(FINAL_DEF):$(RELEASE_1_1_DEF) $(ECO_BUILD)/final/$(DESIGN).def:$(RELEASE_1_2_DEF) \
+	    $(GRADE_BUILD)/final/$(DESIGN).def:$(RELEASE_GRADE_DEF); do \
 	  file=$${pair%%:*}; wanted=$${pair#*:}; found=$$(sha256sum $$file | cut -d' ' -f1); \
 	  if [ "$$found" = "$$wanted" ]; then echo "$$file: sha256 $$found as released"; \
 	  else echo "$$file: sha256 $$found, released $$wanted"; status=1; fi; \
@@ -462,3 +482,6 @@ include eco.mk
 
 # the 180 MHz grade of release 1.3
 include grade.mk
+
+# the memory self-test of release 2.0
+include bist.mk

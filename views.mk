@@ -15,6 +15,8 @@ VIEW_CONDITIONS := slow_1p08V_125C:1.08:125 typ_1p20V_25C:1.2:25 fast_1p32V_m40C
 
 # The final stage writes one SPEF for each RC corner beside the DEF.
 VIEW_SPEF_DIR ?= $(FINAL)
+# the top module whose ports the views must have; a revision with other ports names its own
+VIEW_RTL ?= rtl/$(DESIGN).sv
 
 VIEW_LEF := $(VIEWS)/$(DESIGN).lef
 VIEW_LVS_NETLIST := $(VIEWS)/$(DESIGN)_lvs.v
@@ -58,10 +60,10 @@ $(VIEW_PINS) &: $(FINAL_DEF) scripts/pin_table.py
 
 # timing views, one session for each corner
 # The views' SDC drops set_driving_cell, because the model would count that slow-corner driver into the arcs of
-# every corner.
+# every corner, and bounds on the block's own pins inside it, which the abstract does not have.
 $(VIEWS)/func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v -e "^set_driving_cell" -e "get_pins" $< > $@
 
 $(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc flow/timing_view.tcl
 	@mkdir -p $(LOGS)
@@ -70,9 +72,9 @@ $(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_v
 	  $(PNR_RUN) -log $(LOGS)/timing_view_$*.log flow/timing_view.tcl > /dev/null 2>&1 || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
 
 # port timing of the routed block and of each view in a wrapper, on the same SDC
-$(VIEW_CHECK)/$(DESIGN)_wrapper.v: rtl/$(DESIGN).sv scripts/check_views.py
+$(VIEW_CHECK)/$(DESIGN)_wrapper.v: $(VIEW_RTL) scripts/check_views.py
 	@mkdir -p $(VIEW_CHECK)
-	$(PYTHON) scripts/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --wrapper-out $@
+	$(PYTHON) scripts/check_views.py --top $(DESIGN) --rtl $(VIEW_RTL) --wrapper-out $@
 
 $(VIEW_CHECK)/block_%.csv: $(ROUTED_DB) $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/func_views.sdc scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
@@ -101,7 +103,7 @@ VIEW_NOT_COMPARED := rst_n
 VIEW_PHYSICAL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp
 views: $(VIEW_FILES) $(VIEW_TIMING)
 	@mkdir -p $(VIEW_CHECK)
-	$(PYTHON) scripts/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --def $(FINAL_DEF) \
+	$(PYTHON) scripts/check_views.py --top $(DESIGN) --rtl $(VIEW_RTL) --def $(FINAL_DEF) \
 	  --lef $(VIEW_LEF) --cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEF) --west-pins flow/west_pins.txt \
 	  --pin-table $(VIEWS)/$(DESIGN)_pins.csv --netlist $(VIEWS)/$(DESIGN).v --lvs-netlist $(VIEW_LVS_NETLIST) \
 	  --physical-cells $(VIEW_PHYSICAL_CELLS) --gds $(VIEWS)/$(DESIGN).gds \

@@ -72,12 +72,25 @@ detailed_placement
 puts "unit clock gates amid their units: [llength $unit_gates]"
 
 # SRAM clock pins off the register tree
-# The macros get a branch of their own after the register tree is built.
+# The macros get a branch of their own after the register tree is built. Where the settings name further clock pins
+# of the macro, each must share the net of A_CLK and joins it on the branch, since the macro's read arc starts at
+# A_CLK and a pin left on the register tree would lose the branch's lead.
 set sram_clock_pins {}
+set sram_companion_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
   lappend sram_clock_pins $pin
+  if {[info exists sram_clock_companions]} {
+    foreach name $sram_clock_companions {
+      set companion [$inst findITerm $name]
+      if {[$companion getNet] eq "NULL" || [$companion getNet] ne [$pin getNet]} {
+        error "[$inst getName]/$name is not on the net of A_CLK"
+      }
+      dict lappend sram_companion_pins $pin $companion
+      $companion disconnect
+    }
+  }
   $pin disconnect
 }
 
@@ -198,6 +211,9 @@ proc build_branch {tap pins} {
     set y [expr {$side > 0 ? [$macro yMax] + $offset : [$macro yMin] - $offset}]
     set inst [branch_buffer $px $y $input]
     $pin connect [[$inst findITerm X] getNet]
+    if {[dict exists $::sram_companion_pins $pin]} {
+      foreach companion [dict get $::sram_companion_pins $pin] { $companion connect [[$inst findITerm X] getNet] }
+    }
   }
   list $first $length
 }
@@ -286,7 +302,7 @@ if {[info exists capture_clock_aim]} {
 # hold in both modes
 # The shift mode is timed under its own constraints for hold repair only, so that the tester's reset and scan
 # ports are seen. With test_mode free under func instead, every reset pin falls under the 3 ns bound on rst_n.
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode shift
 set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) $::env(SRAM_SLOW_LIB)]

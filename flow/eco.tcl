@@ -11,7 +11,7 @@ timing_summary eco_before $::env(REPORTS)/eco_before.txt
 set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode shift
 set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) $::env(SRAM_SLOW_LIB)]

@@ -77,12 +77,22 @@ foreach macro [$block getInsts] {
 }
 puts "capture registers placed at macro pins: $captured"
 
+# registers fixed at their pins or beside a capture bank, where the settings name them
+if {[info exists pin_register_ports] || [info exists bank_units]} {
+  source flow/fixed_registers.tcl
+}
+
 # timing- and routability-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # the windows' copies of the issued cycle at their loads, where a grade's settings ask for it
 if {[info exists select_copies_at_loads] && $select_copies_at_loads} {
   source flow/select_copies.tcl
+}
+
+# units at their strip's channel mouth, where the settings name them
+if {[info exists mouth_units]} {
+  source flow/mouth_units.tcl
 }
 
 # scan chains

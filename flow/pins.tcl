@@ -44,6 +44,15 @@ foreach pin $south_pins {
   set x [expr {$x + $south_pin_pitch}]
 }
 
+# pins added after the frozen ones, east of the south group at its pitch
+if {[info exists south_extra_pins]} {
+  set x $south_extra_start
+  foreach pin $south_extra_pins {
+    place_pin -pin_name $pin -layer $south_pin_layer -location [list $x 0.4] -pin_size {0.3 0.8}
+    set x [expr {$x + $south_pin_pitch}]
+  }
+}
+
 # every port placed
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] is not placed" }

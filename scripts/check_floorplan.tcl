@@ -162,11 +162,34 @@ foreach name $south_pins {
 }
 judge south_pins $south_ok "[llength $south_pins] pins on Metal2 or Metal4, west of the south strip"
 
+# pins added after the frozen ones: east of the south group, on its layer and at its pitch, west of the strip
+set extra_pins {}
+if {[info exists south_extra_pins]} {
+  set extra_pins $south_extra_pins
+  set group_east [tcl::mathfunc::max {*}[lmap name $south_pins {lindex [pin_box $name] 2}]]
+  set group_layer [lindex [pin_box [lindex $south_pins 0]] 4]
+  set extra_ok 1
+  set last_x ""
+  foreach name $extra_pins {
+    set box [pin_box $name]
+    if {$box eq ""} { set extra_ok 0; puts "  $name: missing"; continue }
+    lassign $box x1 y1 x2 y2 layer
+    set pitch_ok [expr {$last_x eq "" || $x1 - $last_x == [dbu_of $south_pin_pitch]}]
+    if {$y1 != [$die yMin] || $layer ne $group_layer || $x1 <= $group_east || $x2 > $south_left || !$pitch_ok} {
+      set extra_ok 0
+      puts "  $name: at ([um $x1], [um $y1]) on $layer"
+    }
+    set last_x $x1
+  }
+  judge south_extra_pins $extra_ok \
+    "[llength $extra_pins] pins on $group_layer at $south_pin_pitch um, east of the south group, west of the south strip"
+}
+
 set stray {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {$name ni $west && $name ni $south_pins} { lappend stray $name }
+  if {$name ni $west && $name ni $south_pins && $name ni $extra_pins} { lappend stray $name }
 }
 judge port_list [expr {[llength $stray] == 0}] "ports on neither list: [llength $stray] [lrange $stray 0 4]"
 

@@ -13,7 +13,7 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 CLOSED_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
 RESERVED_LAYER = "TopMetal2"
 STREAM_PREFIXES = ("s_cur_", "s_prv_", "m_out_")
-SOUTH_PREFIXES = ("clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out")
+SOUTH_PREFIXES = ("clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out", "mbist_")
 
 
 class Checks:

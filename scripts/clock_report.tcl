@@ -21,13 +21,17 @@ proc pin_latency {pin corner} {
 }
 
 set macro_pins {}
+set macro_clock_names A_CLK
+if {[info exists sram_clock_companions]} { lappend macro_clock_names {*}$sram_clock_companions }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_pins "[$inst getName]/A_CLK" }
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $macro_clock_names { lappend macro_pins "[$inst getName]/$name" }
 }
 
 set macro_names [lmap name $macro_pins {string map {\\ {}} $name}]
 set sinks [::clock_arrival::sinks clk]
 set failures {}
+set macro_arrivals {}
 set out [open $::env(REPORTS)/clock_report.txt w]
 puts $out [format "%-6s %9s %9s %9s %9s %9s %9s %9s %9s" corner registers min mean max skew sram_min sram_max lead]
 foreach corner {slow fast} {
@@ -50,6 +54,7 @@ foreach corner {slow fast} {
       lappend failures "no clock arrival at $name, $corner corner"
     } else {
       lappend sram $latency
+      dict set macro_arrivals $name $corner $latency
     }
   }
   if {![llength $sram]} continue
@@ -65,6 +70,24 @@ foreach corner {slow fast} {
     lappend failures "no clock tree: every register has the same arrival at the $corner corner"
   }
 }
+# each macro's clock pins at both corners, where the settings give the macros more than A_CLK
+if {[llength $macro_clock_names] > 1} {
+  puts $out [format "%-58s %-10s %9s %9s" macro pin slow fast]
+  foreach name $macro_pins {
+    set arrivals {}
+    foreach corner {slow fast} {
+      if {[dict exists $macro_arrivals $name $corner]} {
+        lappend arrivals [format %.3f [dict get $macro_arrivals $name $corner]]
+      } else {
+        lappend arrivals none
+      }
+    }
+    set at [string last / $name]
+    puts $out [format "%-58s %-10s %9s %9s" [string map {\\ {}} [string range $name 0 $at-1]] \
+      [string range $name $at+1 end] {*}$arrivals]
+  }
+}
+
 # local skew on the ten worst setup paths at the slow corner and the ten worst hold paths at the fast one
 proc clock_pin {pin} {
   if {[get_property $pin is_port]} { return "" }

@@ -138,6 +138,13 @@ set classes [list \
   reset_input [list -from [get_ports -quiet rst_n]] \
   reset_release [list -from [get_cells -quiet {u_reset_sync.stages[1]*}]] \
 ]
+# classes of a revision's own logic from its settings, each an option and pin or port names: -from, -through or -to
+if {[info exists extra_path_classes]} {
+  foreach {class option names} $extra_path_classes {
+    set objects [concat [get_pins -quiet $names] [get_ports -quiet $names]]
+    lappend classes $class [list $option $objects]
+  }
+}
 set out [open $prefix.classes.tsv w]
 puts $out [join {class slack startpoint endpoint} \t]
 foreach {class selection} $classes {
