@@ -397,7 +397,9 @@ runs named below show them on the grade's layout.
      - ``make grade-lef`` in the release run of 1.3
 
 The reviewer could not check the SRAM's minimum cycle time and pulse widths
-at 5.555 ns from these documents. The macro's slow Liberty view gives
+at 5.555 ns from these documents. The macro's data sheet (Timing
+Characteristics) gives a clock-to-data-out of 5.32 ns at the slow corner and
+a one-cycle access, and no minimum cycle time. The macro's slow Liberty view gives
 minimum pulse widths for its clock, which the sign-off command's pulse-width
 checks read with every other clock pin, and they pass in every mode and
 corner of the grade (r38, worst 2.30 ns at the slow corner, on a
@@ -542,3 +544,16 @@ project's own self-test bench (``make bist-faults``).
      - minor
      - The interface names ``A_BIST_EN`` and ``A_BIST_MEN``.
      - the gate-level shift and capture with the monitor
+
+Each covering run passed on the layout of record r40: the reset simulation
+on the RTL, the synthesized and the layout netlist with all twelve macros'
+enables probed, the monitor in the reset, scan and fault benches with no
+access near an ``A_BIST_EN`` change and both enables low throughout scan
+shift and capture, every macro's two clock pins on one branch net with
+equal arrivals at both corners, the ``mbist_*`` ports at +1.581 ns (input)
+and +1.473 ns (output) at the slow corner, the ``A_BIST_EN`` bound at
++2.035 ns, the self-test run's power and IR drop from the sign-off command,
+and the fault bench's five fault classes in every macro. The bench's runs
+with the start under an output stall, at the edges around the start and
+abandoned at early and late edges pass on the RTL; their gate-level runs are
+the sign-off command's.

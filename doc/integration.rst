@@ -205,9 +205,10 @@ flip-flop is clocked during shift. Capture uses the same controls with
 ``scan_en`` low.
 
 The SRAMs are not in any chain. They are held disabled while ``scan_en`` is
-high, and their BIST inputs are tied inactive, so the block gives no test
-access to the memories. ``scan_out`` is tied low in the RTL and is driven by
-the chains only in the handed-over netlist.
+high. In releases 1.1 to 1.3 their BIST inputs are tied inactive, so the
+block gives no test access to the memories. Release 2.0 tests them with its
+own self-test (see Memory self-test). ``scan_out`` is tied low in the RTL and
+is driven by the chains only in the handed-over netlist.
 
 Spare cells
 -----------
@@ -420,6 +421,64 @@ in 1.1, under the same names, at the grade's own positions.
 The grade's power at 180 MHz, from the same check with the bench run at
 5.555 ns, is 157.76 mW for the workload, 6.92 mW idle (4.4%) and 86.24 mW
 spatial-only (54.7%), with 10.68 mW more in the SRAM macros (run r37).
+
+Memory self-test
+----------------
+
+Release 2.0 tests the twelve macros with a built-in self-test that a chip
+test controller starts and reads through three pins on the south edge. The
+ports, the sequence and the cycle counts are given in :doc:`interface`
+(Memory self-test). A tester runs it in the functional mode at the core
+clock, after the block has been reset:
+
+1. Hold ``test_mode`` and ``scan_en`` low, and ``mbist_start`` low for at
+   least one cycle after the reset release.
+2. Raise ``mbist_start`` and keep it high. The block stops taking beats on
+   both input ports from the second cycle on, so the chip's stream sources
+   should be idle or stopped. A beat already offered on ``m_out_*`` stays
+   offered until the DMA takes it.
+3. Wait for ``mbist_done``, which rises 5,129 cycles after the first edge
+   that samples ``mbist_start`` high (32.1 us at 160 MHz). A controller that
+   counts cycles instead waits at least 5,130.
+4. Read ``mbist_fail[11:0]``. A set bit names a faulty macro:
+   ``mbist_fail[6 f + m]`` is macro ``m`` of frame ``f``'s line buffer (0
+   current frame, north strip; 1 previous frame, south strip).
+5. Lower ``mbist_start``. The block returns to operation within two cycles,
+   or once the held output beat is taken, and waits for a start of frame.
+   The configuration sent before the run stays in force. The fail bits hold
+   until the next run or reset.
+
+The result is defined only for a run with ``test_mode`` and ``scan_en`` low
+throughout. A reset during a run ends it. Each pin is registered beside the
+pin, and the pins take 3.1 ns of the period in the ``func`` mode and 10 ns
+in ``shift``, as the current-frame port and the scan ports do.
+
+An integrator who holds the views of 1.2 and moves to 2.0 replaces every
+view, since 2.0 is a new implementation in the same outline:
+
+==============================  ======================================================
+View                            Change in 2.0
+==============================  ======================================================
+``chebec_nlm.gds``              every layer
+``chebec_nlm.lef``              the same outline and 1.x pins, with their names,
+                                layers, shapes and positions; 14 new pins
+                                (``mbist_start``, ``mbist_done``,
+                                ``mbist_fail[11:0]``) on Metal4 at the south edge,
+                                east of the 1.x south pins at the same pitch; the
+                                pins' antenna figures differ
+``chebec_nlm_<corner>.lib``     the new pins with their arcs; new arc values
+``chebec_nlm.v``,               a new netlist with the new ports
+``chebec_nlm_lvs.v``
+``chebec_nlm.<corner>.spef``    new parasitics
+``chebec_nlm_func.sdc``,        the block's constraints and the ``mbist_*`` port
+``chebec_nlm_shift.sdc``        budgets; a bound on the macros' ``A_BIST_EN`` pins
+``chebec_nlm_pins.csv``         the 14 new pins added
+==============================  ======================================================
+
+The supply connection on TopMetal1, the port budgets of the 1.x ports, the
+scan pins, the reset and its synchronizer, and the interface of release 1.2
+stay. The scan chains are 2,133 and 2,134 flip-flops long, 17,068 in all.
+The 180 MHz grade stays at release 1.3 and has no self-test.
 
 Frame-store DMA
 ---------------

@@ -387,3 +387,15 @@ overflowing gcell edges. Area is the die.
      - 0 markers, 862 rules
      - 4.912
      - :doc:`r39_grade_extra_rules`
+   * - r40
+     - f3c302a RTL, 47572ff flow, eight threads
+     - release 2.0 to final views, own checks: strip stage places compared at global route, setup repair
+       rebuilding logic cones; +0.423 ns, the self-test run 103.99 mW with 0.123% IR drop
+     - 125,461 (2.0)
+     - +0.423
+     - 0
+     - +0.103 (both modes)
+     - 74 / 71
+     - 0 router markers
+     - 4.912
+     - :doc:`r40_bist_layout`
