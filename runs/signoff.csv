@@ -29,6 +29,24 @@ chebec_nlm_180,setup_slack_ns,0.137349
 chebec_nlm_180,synth_cells,126567
 chebec_nlm_180,timed_endpoints,71393
 chebec_nlm_180,wire_length_um,8.04572e+06
+chebec_nlm_bist,bench_cycles_per_pixel,4.999
+chebec_nlm_bist,bench_latency_cycles,39
+chebec_nlm_bist,bench_mbist_cycles,5129
+chebec_nlm_bist,bench_selftest_from_ns,5534.38
+chebec_nlm_bist,bench_selftest_to_ns,37590.6
+chebec_nlm_bist,cell_area_um2,2.43032e+06
+chebec_nlm_bist,core_area_um2,4.8178e+06
+chebec_nlm_bist,die_area_um2,4.91238e+06
+chebec_nlm_bist,excepted_endpoints,20
+chebec_nlm_bist,exceptions,7
+chebec_nlm_bist,hold_slack_ns,0.103028
+chebec_nlm_bist,max_delays_ns,9.25
+chebec_nlm_bist,period_ns,6.25
+chebec_nlm_bist,power_mw,179.678
+chebec_nlm_bist,setup_slack_ns,0.423023
+chebec_nlm_bist,synth_cells,125449
+chebec_nlm_bist,timed_endpoints,72979
+chebec_nlm_bist,wire_length_um,8.54303e+06
 chebec_nlm_frame_tlast,bench_cycles_per_pixel,4.999
 chebec_nlm_frame_tlast,bench_latency_cycles,39
 chebec_nlm_frame_tlast,cell_area_um2,2.42655e+06
