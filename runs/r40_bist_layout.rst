@@ -151,8 +151,8 @@ Clock tree (``make clock-report``)::
    fast       17068     0.959     1.062     1.139     0.180     0.754     0.879     0.182
 
 Each macro's ``A_CLK`` and ``A_BIST_CLK`` arrive together (1.673 to
-1.927 ns at the slow corner). The sign-off command has not run on this
-layout as a whole; that is the release run r41.
+1.927 ns at the slow corner). The sign-off command judged this layout as a
+whole in the release run r41, which rebuilt it byte for byte.
 
 .. image:: r40_bist_routed.png
    :width: 300

@@ -399,3 +399,15 @@ overflowing gcell edges. Area is the die.
      - 0 router markers
      - 4.912
      - :doc:`r40_bist_layout`
+   * - r41
+     - 0ef4adb, moved to d29daea before the command ran, clean checkout, six threads
+     - whole sign-off of release 2.0 with the release bars: SIGNOFF PASS (31 passed); 1.1, 1.2 and grade DEFs as
+       released; 2.0's DEF as r40's
+     - 125,461 (2.0)
+     - +0.423
+     - 0
+     - +0.103 (both modes)
+     - 74 / 71
+     - 0 (main rules, 590)
+     - 4.912
+     - :doc:`r41_release_2_0`
