@@ -411,3 +411,14 @@ overflowing gcell edges. Area is the die.
      - 0 (main rules, 590)
      - 4.912
      - :doc:`r41_release_2_0`
+   * - r42
+     - r41's build of release 2.0 (layout of r40), alone
+     - the kit's whole DRC deck with the extra rules on 2.0's layout (``--only drc``)
+     - 125,461 (2.0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - 4.912
+     - :doc:`r42_bist_extra_rules`
