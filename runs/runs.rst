@@ -422,3 +422,26 @@ overflowing gcell edges. Area is the die.
      - 0 markers, 862 rules
      - 4.912
      - :doc:`r42_bist_extra_rules`
+   * - r43
+     - b34a57a (files of d29daea), clean checkout, six threads
+     - whole sign-off of release 1.3's three configurations with the release bars (``make signoff-1.3``): SIGNOFF
+       PASS for 1.1 (30 passed), 1.2 and the grade (31 each); their final DEFs as released
+     - 123,580 (1.1), 123,583 (1.2), 126,567 (grade)
+     - +0.316 (1.1), +0.137 (grade)
+     - 0
+     - +0.103 (all, both modes)
+     - 7 / 12 (1.1), 4 / 8 (grade)
+     - 0 (main rules, 590)
+     - 4.912
+     - :doc:`r43_release_1_3_again`
+   * - r44
+     - r41's build of release 1.2 (final DEF as released), beside r43
+     - the kit's whole DRC deck with the extra rules on 1.2's layout (``--only drc``)
+     - 123,583 (1.2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules
+     - 4.912
+     - :doc:`r44_frame_tlast_extra_rules`
