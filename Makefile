@@ -458,21 +458,8 @@ signoff-1.3: $(FINAL_DEF)
 	exit $$status
 .PHONY: signoff signoff-1.3
 
-# the final DEFs of releases 1.1, 1.2 and the 180 MHz grade, byte for byte as their release runs built them (r30,
-# r33 and r38)
-RELEASE_1_1_DEF := 62d2acff66d3da6da0f06924b9cd04da1a75ac8e5585440ff5aba66a4bab2ced
-RELEASE_1_2_DEF := 543ea48acd5a44900f8c426bf62b5242fad4208b77c676bc12c245eb874196ca
-RELEASE_GRADE_DEF := bd70a320d775e62bafacac072cf27df41b4c7bb53102aa580345400ed8b2c44b
-release-layouts: $(FINAL_DEF) eco-final grade-final
-	@status=0; \
-	for pair in $(FINAL_DEF):$(RELEASE_1_1_DEF) $(ECO_BUILD)/final/$(DESIGN).def:$(RELEASE_1_2_DEF) \
-	    $(GRADE_BUILD)/final/$(DESIGN).def:$(RELEASE_GRADE_DEF); do \
-	  file=$${pair%%:*}; wanted=$${pair#*:}; found=$$(sha256sum $$file | cut -d' ' -f1); \
-	  if [ "$$found" = "$$wanted" ]; then echo "$$file: sha256 $$found as released"; \
-	  else echo "$$file: sha256 $$found, released $$wanted"; status=1; fi; \
-	done; \
-	exit $$status
-.PHONY: release-layouts
+# earlier releases from their release commits
+include releases.mk
 
 # hand-off views
 include views.mk
