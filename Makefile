@@ -1,10 +1,10 @@
 DESIGN := chebec_nlm
 BUILD ?= build/$(DESIGN)
-# the routed database that the final views are written from; a metal-only change names its own
+# the routed database that the final views are written from
 ROUTED_DB ?= $(BUILD)/10_eco.odb
 THREADS ?= 4
 FLOW_OVERRIDES ?=
-# constraints of the two modes; a grade names its own
+# constraints of the two modes
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
@@ -37,7 +37,7 @@ export RTL_INCLUDE := rtl
 export KEEP_MODULES := nlm_lane
 # the reference model and the bench, as the own checks run them
 BENCH_FILES ?= model/nlm_model_pkg.sv tb/chebec_nlm_tb.sv
-# plusargs of the bench wherever the own checks simulate it; a grade sets its clock period here
+# plusargs of the bench wherever the own checks simulate it
 BENCH_ARGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
@@ -65,7 +65,7 @@ $(eval $(call content_sum,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(eval $(call content_sum,scan,$(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pins,$(BUILD)/2_scan.odb flow/pins.tcl flow/west_pins.txt $(FLOW_COMMON)))
 $(eval $(call content_sum,power_grid,$(BUILD)/3_pins.odb flow/power_grid.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/select_copies.tcl flow/fixed_registers.tcl flow/mouth_units.tcl flow/spares.tcl $(FLOW_COMMON)))
+$(eval $(call content_sum,global_place,$(BUILD)/4_power_grid.odb flow/global_place.tcl flow/fixed_registers.tcl flow/mouth_units.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,detail_place,$(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,route_estimate,$(BUILD)/6_detail_place.odb flow/route_estimate.tcl flow/channel_mouths.tcl $(FLOW_COMMON)))
 $(eval $(call content_sum,pictures,$(PLACED_DEF) $(REPORTS)/channel_mouths.txt flow/pictures.tcl flow/settings.tcl))
@@ -143,7 +143,7 @@ equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
 	EQUIV_SYNTH=$(NETLIST) EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
 
 # what CI runs, in order; the last line counts the steps
-CI_STEPS := model-check quiet-sim function synth place check early route-check views equiv
+CI_STEPS := model-check quiet-sim function synth place check early route-check clock-pins views equiv faults
 ci:
 	@for step in $(CI_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -165,7 +165,7 @@ FINAL := $(BUILD)/final
 GUIDE := $(BUILD)/8_global_route.guide
 ROUTE_COMMON := flow/load_corners.tcl $(REPAIR_OPTIONS) flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(KIT_VIEWS) $(FAST_LIB) $(SRAM_FAST_LIB) $(FLOW_OVERRIDES)
 
-$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl flow/capture_skew.tcl $(SHIFT_SDC) $(ROUTE_COMMON)))
+$(eval $(call content_sum,clock_tree,$(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call content_sum,global_route,$(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/channel_mouths.tcl $(ROUTE_COMMON)))
 $(eval $(call content_sum,detail_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON)))
 $(eval $(call content_sum,eco,$(BUILD)/9_detail_route.odb flow/eco.tcl $(SHIFT_SDC) flow/extract.tcl flow/read_parasitics.tcl $(ROUTE_CHECKS) $(ROUTE_COMMON) $(CELL_LEF) $(SRAM_LEF)))
@@ -265,11 +265,10 @@ KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SIM_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v
 GATE_SIM = $(SIM_RUN) $(SIM_GATE_OPTIONS) $(SIM_GATE_TIMESCALE) $(SIM_THREADS) $(CHECK_THREADS)
-# the reset and scan benches, each named after its top module, and a monitor compiled beside them; a revision with
-# other ports names its own
+# the reset and scan benches, each named after its top module, and the macros' test-port monitor beside them
 RESET_TB ?= tests/chebec_nlm_reset_tb.sv
 SCAN_TB ?= tests/chebec_nlm_scan_tb.sv
-CHECK_MONITOR ?=
+CHECK_MONITOR ?= tests/nlm_mbist_monitor.sv
 RESET_TOP = $(basename $(notdir $(RESET_TB)))
 SCAN_TOP = $(basename $(notdir $(SCAN_TB)))
 .PHONY: reset-sim scan-sim power gated topmetal2 checks
@@ -332,29 +331,6 @@ power-breakdown: $(CHECK_DEF)
 	  [ $$status -eq 0 ]
 .PHONY: power-breakdown
 
-# trial: power that sizing cells down on paths with setup slack would take back from the routed block, measured on
-# its wires as routed and on the activity of make power (record r28); the flow does not run it
-RECOVERY_MARGIN ?= 0
-RECOVERY_PERCENT ?= 100
-RECOVERY_DIR = $(CHECK_DIR)/power_recovery_$(RECOVERY_MARGIN)
-power-recovery-trial: $(BUILD)/10_eco.odb $(FINAL_DEF)
-	@for run in $(POWER_RUNS); do \
-	  test -f $(POWER_SAIF_DIR)/$$run.saif || { echo "power-recovery-trial: no $$run activity, run make power first"; exit 1; }; \
-	done
-	@mkdir -p $(RECOVERY_DIR)
-	DB_IN=$(BUILD)/10_eco.odb SDC=$(FUNC_SDC) SPEF_DIR=$(FINAL) REPORTS=$(RECOVERY_DIR) \
-	  DEF_OUT=$(RECOVERY_DIR)/trial.def RECOVERY_MARGIN=$(RECOVERY_MARGIN) RECOVERY_PERCENT=$(RECOVERY_PERCENT) \
-	  $(PNR_RUN) -log $(RECOVERY_DIR)/trial.log scripts/power_recovery_trial.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(RECOVERY_DIR)/trial.log; exit 1)
-	@cat $(RECOVERY_DIR)/trial_before.txt $(RECOVERY_DIR)/trial_after.txt; grep "^trial:" $(RECOVERY_DIR)/trial.log
-	DEF=$(RECOVERY_DIR)/trial.def SPEF=$(CHECK_SPEF) THREADS=$(CHECK_THREADS) REPORTS=$(RECOVERY_DIR) \
-	  ACTIVITY_SCOPE=chebec_nlm_tb/dut RUNS="$(foreach run,$(POWER_RUNS),$(run) $(POWER_SAIF_DIR)/$(run).saif)" \
-	  $(CHECK_PNR_RUN) scripts/power.tcl > $(RECOVERY_DIR)/power.log 2>&1; status=$$?; \
-	  grep -E "^parasitics|standard cells|unknown for|/ workload|clock network:|^power:|POWER" $(RECOVERY_DIR)/power.log \
-	    || tail -12 $(RECOVERY_DIR)/power.log; \
-	  [ $$status -eq 0 ]
-.PHONY: power-recovery-trial
-
 # flip-flops behind clock gates, traced in the netlist
 gated: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
@@ -397,7 +373,7 @@ PATH_SPEF_DIR ?= $(FINAL)
 PATH_CLOCK_TREE ?= 1
 PATH_COUNT ?= 200
 PATH_DIR ?= $(REPORTS)/paths
-# It reads the database as it stands and builds nothing, so that it can time one layout under another grade's SDC.
+# It reads the database as it stands and builds nothing.
 path-classes:
 	@test -f $(PATH_DB) || { echo "path-classes: no database $(PATH_DB)"; exit 1; }
 	@mkdir -p $(PATH_DIR)
@@ -430,45 +406,86 @@ route-check: $(FINAL)/chebec_nlm.def
 	done
 .PHONY: route-check
 
+
+# both clock pins of each macro on one net, driven by a buffer of the macros' branch for that macro alone
+clock-pins: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) $(CHECK_PNR_RUN) scripts/macro_clock_pins.tcl > $(CHECK_DIR)/clock_pins.log 2>&1; status=$$?; \
+	  grep -vE "^(read|generated-by|\[INFO)" $(CHECK_DIR)/clock_pins.log; \
+	  [ $$status -eq 0 ] && grep -q "^MACRO CLOCK PINS PASS" $(CHECK_DIR)/clock_pins.log
+.PHONY: clock-pins
+
+# own benches of the self-test, with hierarchical access: each class of fault in every macro in turn, then no
+# fault; a run passes on its PASS line, the monitor's and exit 0
+FAULT_TB := tests/chebec_nlm_mbist_tb.sv
+FAULTS := none stuck0 stuck1 rise fall address coupling
+FAULT_DIR := $(CHECK_DIR)/faults
+RTL_SIM = $(SIM_RUN) +define+FUNCTIONAL -I$(RTL_INCLUDE) $(RTL_FILES) $(SIM_MODELS) $(SIM_THREADS) $(CHECK_THREADS)
+faults:
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)
+	@status=0; \
+	for fault in $(FAULTS); do \
+	  log=$(FAULT_DIR)/$$fault.log; \
+	  $(RTL_SIM) $(CHECK_MONITOR) $(FAULT_TB) --top chebec_nlm_mbist_tb +fault=$$fault > $$log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && grep -q "^MBIST FAULTS PASS" $$log && grep -q "^MBIST MONITOR PASS" $$log; then \
+	    grep "^MBIST FAULTS PASS" $$log; \
+	  else \
+	    echo "$$fault: fails, exit $$run"; grep -m5 -E "FAIL|rror" $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# a 512x512 temporal frame after a self-test run, checked against the model; the sign-off runs keep to small frames
+FULL_FRAME_DIR := $(CHECK_DIR)/full_frame
+full-frame:
+	@mkdir -p $(FULL_FRAME_DIR)
+	@$(RTL_SIM) $(BENCH_FILES) --top chebec_nlm_tb +test=full_frame > $(FULL_FRAME_DIR)/full_frame.log 2>&1; status=$$?; \
+	  grep -E "^BENCH|frames checked" $(FULL_FRAME_DIR)/full_frame.log | head -12; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(FULL_FRAME_DIR)/full_frame.log && \
+	  ! grep -q "BENCH FAIL" $(FULL_FRAME_DIR)/full_frame.log
+.PHONY: faults full-frame
+
+# the sign-off command's bench alone, as a quick run while working
+bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+.PHONY: bench
+
 # The sign-off command ran out of memory at eight jobs beside other work, so it takes five. SIGNOFF_FLAGS can add
 # --record or --release.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-# the whole sign-off of release 2.0: the released layouts of 1.1, 1.2 and the 180 MHz grade built again and compared
-# with their release runs' DEFs, then every layout stage of 2.0 to GDS, its own checks and views, and the sign-off
-# command on it
-signoff: $(FINAL_DEF)
-	@status=0; \
-	for step in release-layouts bist-signoff; do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
-	done; \
-	exit $$status
 
-# the whole sign-off of release 1.3: every layout stage to GDS, the project's own checks, the hand-off views, then
-# the sign-off command, for release 1.1, for the metal-only change of release 1.2 on it and for the 180 MHz grade
-signoff-1.3: $(FINAL_DEF)
-	@status=0; \
-	for step in clock-report route-check checks views; do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff-1.3: $$step failed"; status=1; }; \
-	done; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff-1.3: eco-signoff failed"; status=1; }; \
-	$(MAKE) --no-print-directory release-layouts || { echo "make signoff-1.3: release-layouts failed"; status=1; }; \
-	$(MAKE) --no-print-directory grade-signoff || { echo "make signoff-1.3: grade-signoff failed"; status=1; }; \
-	exit $$status
-.PHONY: signoff signoff-1.3
+# power and IR drop of a self-test run: the sign-off command's own checks with the bench's self-test run as the
+# workload, in a configuration of its own
+power-selftest: $(FINAL_DEF)
+	signoff run signoff/$(DESIGN)_selftest.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/selftest
+.PHONY: power-selftest
 
 # earlier releases from their release commits
 include releases.mk
 
+# The final DEF of a release that keeps release 2.0's layout must be 2.0's byte for byte. A change of the function or
+# the layout drops this step from the sign-off.
+layout-as-2.0: $(FINAL_DEF)
+	@found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
+	if [ "$$found" = "$(RELEASE_2_0_DEF)" ]; then echo "$(FINAL_DEF): sha256 $$found, release 2.0's"; \
+	else echo "$(FINAL_DEF): sha256 $$found, release 2.0's is $(RELEASE_2_0_DEF)"; exit 1; fi
+.PHONY: layout-as-2.0
+
+# the whole sign-off: release 2.0 built from its commit, whose final DEF the frozen check starts from, and every layout
+# stage of this design to GDS; then the comparison of the two layouts, equivalence, the own checks and views, and the
+# sign-off command; make -j 2 builds the two layouts side by side
+SIGNOFF_STEPS := layout-as-2.0 equiv clock-report route-check checks clock-pins quiet-sim views path-classes faults \
+  full-frame power-selftest
+signoff: $(FINAL_DEF) release-2.0
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	exit $$status
+.PHONY: signoff
+
 # hand-off views
 include views.mk
-
-# metal-only change of release 1.2
-include eco.mk
-
-# the 180 MHz grade of release 1.3
-include grade.mk
-
-# the memory self-test of release 2.0
-include bist.mk

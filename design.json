@@ -9,12 +9,16 @@
     "rtl/nlm_lane.sv",
     "rtl/nlm_accumulator.sv",
     "rtl/nlm_normalizer.sv",
+    "rtl/nlm_mbist_check.sv",
     "rtl/nlm_line_sram.sv",
     "rtl/nlm_line_buffer.sv",
     "rtl/nlm_window.sv",
     "rtl/nlm_sequencer.sv",
     "rtl/nlm_stream_in.sv",
     "rtl/nlm_stream_out.sv",
+    "rtl/nlm_mbist_strip.sv",
+    "rtl/nlm_mbist_reset.sv",
+    "rtl/nlm_mbist.sv",
     "rtl/chebec_nlm.sv"
   ],
   "inc": ["rtl"],
@@ -31,22 +35,22 @@
       "+test=workload",
       "+test=spatial",
       "+test=idle",
-      "+test=latency",
-      "+test=pacing",
+      "+test=latency,pacing",
       "+test=sizes",
-      "+test=config",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=framing,config",
+      "+test=backpressure,backpressure +seed=1",
       "+test=reset",
-      "+test=framing",
-      "+test=previous"
+      "+test=previous",
+      "+test=selftest",
+      "+test=selftest_stall",
+      "+test=selftest_abort"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nlm_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bist/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

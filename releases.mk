@@ -1,5 +1,6 @@
-# earlier releases, each built from its release commit in a work tree of its own, and their final DEFs compared with
-# those of their release runs (r30, r33, r38 and r41)
+# earlier releases, each built from its release commit in a work tree of its own by that commit's make, and their
+# final DEFs compared with those of their release runs (r30, r33, r38 and r41)
+# Release 2.0's final DEF is also the start of the sign-off's frozen check, which keeps the hand-off abstract.
 RELEASE_TREES := build/releases
 RELEASE_NAMES := 1.1 1.2 1.3 2.0
 RELEASE_1_1_DEF := 62d2acff66d3da6da0f06924b9cd04da1a75ac8e5585440ff5aba66a4bab2ced

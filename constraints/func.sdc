@@ -42,6 +42,22 @@ set_input_delay {*}$outside -min 0.0 $prv_inputs
 set_output_delay {*}$outside -max 2.5 [get_ports s_prv_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports s_prv_tready]
 
+# memory self-test
+# The chip's test controller may sit across the die, so the self-test's start and results take the current-frame
+# port's budget. mbist_start loads its pin register and mbist_done and mbist_fail leave registers, so each side is
+# one wire and one flip-flop.
+set_input_delay {*}$outside -max 3.1 [get_ports mbist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports mbist_start]
+set mbist_outputs [get_ports {mbist_done mbist_fail[*]}]
+set_output_delay {*}$outside -max 3.1 $mbist_outputs
+set_output_delay {*}$outside -min 0.0 $mbist_outputs
+
+# macros' test port
+# The macros' Liberty has no timing check on A_BIST_EN, so its path from each strip stage is bounded here to one
+# period. The controller leaves two cycles without an access on each side of a change, as the macro requires, so
+# one period is enough.
+set_max_delay 6.25 -ignore_clock_latency -to [get_pins */A_BIST_EN]
+
 # scan ports
 # The chains carry nothing in this mode, so the scan ports take the budget of the adjacent stream ports here and
 # their own in shift.

@@ -31,6 +31,15 @@ set_input_delay {*}$outside -min 0.0 $tester_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# memory self-test
+# test_mode holds the self-test off in this mode, and the test controller drives and reads its pins like the
+# tester's, so they take the scan ports' 10 ns each way.
+set_input_delay {*}$outside -max 10.0 [get_ports mbist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports mbist_start]
+set mbist_outputs [get_ports {mbist_done mbist_fail[*]}]
+set_output_delay {*}$outside -max 10.0 $mbist_outputs
+set_output_delay {*}$outside -min 0.0 $mbist_outputs
+
 # stream ports
 # The stream ports keep their functional budgets, which are far inside this period.
 set cur_inputs [get_ports {s_cur_tdata[*] s_cur_tvalid s_cur_tlast s_cur_tuser[*]}]

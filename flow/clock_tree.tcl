@@ -293,12 +293,6 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup {*}$setup_repair_logic -setup_margin $setup_margin
 
-# later clocks for the macros' capture banks, where a grade's settings ask for them
-# The paths out of a bank are judged after setup repair, which shortens them.
-if {[info exists capture_clock_aim]} {
-  source flow/capture_skew.tcl
-}
-
 # hold in both modes
 # The shift mode is timed under its own constraints for hold repair only, so that the tester's reset and scan
 # ports are seen. With test_mode free under func instead, every reset pin falls under the 3 ns bound on rst_n.

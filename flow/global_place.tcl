@@ -85,11 +85,6 @@ if {[info exists pin_register_ports] || [info exists bank_units]} {
 # timing- and routability-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# the windows' copies of the issued cycle at their loads, where a grade's settings ask for it
-if {[info exists select_copies_at_loads] && $select_copies_at_loads} {
-  source flow/select_copies.tcl
-}
-
 # units at their strip's channel mouth, where the settings name them
 if {[info exists mouth_units]} {
   source flow/mouth_units.tcl

@@ -52,6 +52,14 @@ set south_pins {
 }
 set south_pin_pitch 10.08
 set south_pin_center 400.0
+# The self-test's pins follow the south group on its layer and at its pitch, one pitch east of scan_out[7]
+# (495.84 um). The last of them stands 2.4 um west of the south strip.
+set south_extra_pins {
+  mbist_start mbist_done
+  mbist_fail[0] mbist_fail[1] mbist_fail[2] mbist_fail[3] mbist_fail[4] mbist_fail[5]
+  mbist_fail[6] mbist_fail[7] mbist_fail[8] mbist_fail[9] mbist_fail[10] mbist_fail[11]
+}
+set south_extra_start 505.92
 
 # power grid
 set rail_width 0.44
@@ -73,6 +81,32 @@ set repair_cap_margin 50
 set reference_pattern {g_frame\[0\].u_window.ref_patch*}
 set paths_per_class 5
 
+# registers fixed before global placement
+# The self-test's pin registers stand beside their pins, because the test controller takes 3.1 ns of the period, and
+# each macro's check registers beside its capture bank, whose word they compare. The pins lie under the south lane
+# region, which takes no other cells, and nothing holds the placer to put a check beside its own bank. The port
+# patterns are those of Tcl's string match.
+set pin_register_ports {mbist_*}
+set bank_units {u_check.}
+
+# self-test stages at the channel mouths
+# Each strip's self-test stage drives its six macros with 14 nets and stands at the mouth of the strip's channel, in
+# the zone along the inner row's pins. Inside the channel its inputs and its nets to the inner row both crossed the
+# mouth, and global routing overflowed 108 tracks in all against 73 from the zone (record r40).
+set mouth_units {u_mbist_strip. zone}
+
+# path classes of the self-test
+set extra_path_classes {
+  self_test_start -from {mbist_start}
+  self_test_results -to {mbist_done mbist_fail*}
+  self_test_controller -to {u_mbist.*/D}
+  self_test_stages -to {*u_mbist_strip.*/D}
+  macro_test_port -to {*u_macro/A_BIST_*}
+  test_port_enable -to {*u_macro/A_BIST_EN}
+  self_test_checks -to {*u_sram.u_check.*/D}
+  function_hold -from {u_flush_reset.*/CLK}
+}
+
 # global route estimate
 set layer_adjustment 0.3
 set mouth_window 120.0
@@ -93,12 +127,17 @@ set sram_clock_aim 0.5
 # there, later than the registers once the tree had shrunk, so the chain takes fewer and stronger stages.
 set sram_branch_buffer sg13g2_buf_16
 set sram_branch_step 500.0
+# Each macro's test port is clocked by A_BIST_CLK, which the RTL ties to the net of A_CLK. It joins A_CLK on the
+# macro's branch, because on the register tree it would arrive 0.66 ns after A_CLK.
+set sram_clock_companions {A_BIST_CLK}
 set hold_margin 0.1
 # At global route the estimates read the worst paths 0.3 to 0.4 ns worse than extraction does, so repair before
 # routing aims at no margin, and the repair on extracted wires keeps its own.
 set setup_margin 0.0
-# Setup repair keeps the logic cones as synthesis built them; a grade may let it rebuild them.
-set setup_repair_logic {-skip_remap}
+# Setup repair may rebuild logic cones. With the cones kept, the accumulator's sums over the lanes came out at
+# +0.197 ns, 45 stages deep against 41 in 1.1's netlist; rebuilt, the block closed at +0.423 ns with 0.7% less cell
+# area (record r40).
+set setup_repair_logic {}
 
 # global route
 # Metal2 is cut by 0.55 more where cells stand, which leaves 5 of its 15 tracks in a gcell for their pins. The die

@@ -23,10 +23,34 @@ module chebec_nlm
   output logic m_out_tvalid,
   input  logic m_out_tready,
   output logic m_out_tlast,
-  output logic m_out_tuser
+  output logic m_out_tuser,
+  input  logic mbist_start,
+  output logic mbist_done,
+  output logic [11:0] mbist_fail
 );
 
   logic reset_n;
+  logic flush_reset_n;
+  logic hold_start;
+  logic hold_end;
+
+  logic bist_en;
+  logic bist_men;
+  logic bist_wen;
+  logic bist_ren;
+  logic [7:0] bist_address;
+  logic bist_even;
+  logic bist_odd;
+  logic bist_clear;
+  logic [1:0] strip_en;
+  logic [1:0] strip_men;
+  logic [1:0] strip_wen;
+  logic [1:0] strip_ren;
+  logic [1:0][7:0] strip_address;
+  logic [1:0] strip_even;
+  logic [1:0] strip_odd;
+  logic [1:0] strip_clear;
+  logic [1:0][5:0] macro_fail;
 
   logic frame_open;
   frame_entry_t frame_opened;
@@ -86,6 +110,39 @@ module chebec_nlm
     .rst_sync_n(reset_n)
   );
 
+  // memory self-test, with the functional units held in the flush reset during a run
+  nlm_mbist u_mbist (
+    .clk(clk),
+    .rst_n(reset_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .macro_fail(macro_fail),
+    .output_valid(m_out_tvalid),
+    .hold_start(hold_start),
+    .hold_end(hold_end),
+    .bist_en(bist_en),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_address(bist_address),
+    .bist_even(bist_even),
+    .bist_odd(bist_odd),
+    .bist_clear(bist_clear)
+  );
+
+  nlm_mbist_reset u_flush_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_n(reset_n),
+    .test_mode(test_mode),
+    .hold_start(hold_start),
+    .hold_end(hold_end),
+    .flush_rst_n(flush_reset_n)
+  );
+
   // stream front ends
   nlm_stream_in #(
     .CURRENT(1'b1),
@@ -93,6 +150,7 @@ module chebec_nlm
   ) u_current_in (
     .clk(clk),
     .rst_n(reset_n),
+    .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
     .s_tdata(s_cur_tdata),
     .s_tvalid(s_cur_tvalid),
@@ -121,6 +179,7 @@ module chebec_nlm
   ) u_previous_in (
     .clk(clk),
     .rst_n(reset_n),
+    .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
     .s_tdata(s_prv_tdata),
     .s_tvalid(s_prv_tvalid),
@@ -145,7 +204,7 @@ module chebec_nlm
 
   nlm_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(flush_reset_n),
     .frame_open(frame_open),
     .frame_opened(frame_opened),
     .frame_room(table_room),
@@ -171,9 +230,34 @@ module chebec_nlm
 
   // line buffers and windows, current frame first
   for (genvar f = 0; f < 2; f++) begin : g_frame
+    // self-test register stage at the strip's channel mouth
+    nlm_mbist_strip u_mbist_strip (
+      .clk(clk),
+      .rst_n(reset_n),
+      .test_mode(test_mode),
+      .scan_en(scan_en),
+      .bist_en(bist_en),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_address(bist_address),
+      .bist_even(bist_even),
+      .bist_odd(bist_odd),
+      .bist_clear(bist_clear),
+      .strip_en(strip_en[f]),
+      .strip_men(strip_men[f]),
+      .strip_wen(strip_wen[f]),
+      .strip_ren(strip_ren[f]),
+      .strip_address(strip_address[f]),
+      .strip_even(strip_even[f]),
+      .strip_odd(strip_odd[f]),
+      .strip_clear(strip_clear[f])
+    );
+
     nlm_line_buffer u_line_buffer (
       .clk(clk),
       .rst_n(reset_n),
+      .flush_rst_n(flush_reset_n),
       .scan_en(scan_en),
       .write_load(beat_accept[f]),
       .write_pixels(beat_pixels[f]),
@@ -186,14 +270,23 @@ module chebec_nlm
       .read_turn(read_turn),
       .read_macros(read_macros[f]),
       .bus_a(bus_a[f]),
-      .bus_b(bus_b[f])
+      .bus_b(bus_b[f]),
+      .bist_en(strip_en[f]),
+      .bist_men(strip_men[f]),
+      .bist_wen(strip_wen[f]),
+      .bist_ren(strip_ren[f]),
+      .bist_address(strip_address[f]),
+      .bist_even(strip_even[f]),
+      .bist_odd(strip_odd[f]),
+      .bist_clear(strip_clear[f]),
+      .bist_fail(macro_fail[f])
     );
 
     nlm_window #(
       .REFERENCE(f == 0)
     ) u_window (
       .clk(clk),
-      .rst_n(reset_n),
+      .rst_n(flush_reset_n),
       .scan_en(scan_en),
       .bus_a(bus_a[f]),
       .bus_b(bus_b[f]),
@@ -218,7 +311,7 @@ module chebec_nlm
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     nlm_lane u_lane (
       .clk(clk),
-      .rst_n(reset_n),
+      .rst_n(flush_reset_n),
       .scan_en(scan_en),
       .issue_valid(issue_valid[l / FRAME_LANES]),
       .ref_patch(l < FRAME_LANES ? ref_patch : ref_patch_temporal),
@@ -233,7 +326,7 @@ module chebec_nlm
 
   nlm_accumulator u_accumulator (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(flush_reset_n),
     .scan_en(scan_en),
     .tag_valid(issue_valid[0]),
     .tag(issue_tag),
@@ -249,7 +342,7 @@ module chebec_nlm
 
   nlm_normalizer u_normalizer (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(flush_reset_n),
     .scan_en(scan_en),
     .in_valid(sum_valid),
     .weight_sum(weight_sum),
@@ -265,7 +358,9 @@ module chebec_nlm
   nlm_stream_out u_stream_out (
     .clk(clk),
     .rst_n(reset_n),
+    .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
+    .hold_start(hold_start),
     .in_valid(result_valid),
     .in_pixel(result_pixel),
     .in_frame_start(result_frame_start),

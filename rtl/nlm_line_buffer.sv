@@ -3,6 +3,7 @@ module nlm_line_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic flush_rst_n,
   input  logic scan_en,
   input  logic write_load,
   input  logic [3:0][PIXEL_BITS-1:0] write_pixels,
@@ -15,7 +16,16 @@ module nlm_line_buffer
   input  logic [1:0] read_turn,
   input  logic [5:0] read_macros,
   output logic [47:0] bus_a,
-  output logic [47:0] bus_b
+  output logic [47:0] bus_b,
+  input  logic bist_en,
+  input  logic bist_men,
+  input  logic bist_wen,
+  input  logic bist_ren,
+  input  logic [7:0] bist_address,
+  input  logic bist_even,
+  input  logic bist_odd,
+  input  logic bist_clear,
+  output logic [5:0] bist_fail
 );
 
   logic write_clk;
@@ -82,8 +92,8 @@ module nlm_line_buffer
   assign write_now = write_pending & codes_ready & ~read_active;
   assign write_ready = ~write_pending | (second_word & write_now);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       write_pending <= 1'b0;
       codes_ready <= 1'b0;
       second_word <= 1'b0;
@@ -115,8 +125,8 @@ module nlm_line_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       read_active <= 1'b0;
       capture_turn <= 2'd0;
       bus_turn <= 2'd0;
@@ -143,7 +153,16 @@ module nlm_line_buffer
       .write(~read_active),
       .address(macro_address),
       .write_data(macro_data),
-      .read_data(captured[m])
+      .read_data(captured[m]),
+      .bist_en(bist_en),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_address(bist_address),
+      .bist_even(bist_even),
+      .bist_odd(bist_odd),
+      .bist_clear(bist_clear),
+      .bist_fail(bist_fail[m])
     );
   end
 

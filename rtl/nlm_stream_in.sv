@@ -6,6 +6,7 @@ module nlm_stream_in
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic flush_rst_n,
   input  logic scan_en,
   // framing comes from the configured size alone, so tlast and the container padding are not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -105,6 +106,8 @@ module nlm_stream_in
     .gated_clk(data_clk)
   );
 
+  // The pin valid stays on the block reset, so that a configuration beat accepted in the edge that starts a
+  // self-test still reaches the shadow register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
@@ -161,16 +164,16 @@ module nlm_stream_in
   assign at_last_next = frame_beat && !opening ? (!row_done && pin_beat + 7'd1 == pin_last_beat && pin_row == pin_last_row)
                                                : at_last && !opening;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       at_last <= 1'b0;
     end else begin
       at_last <= at_last_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       framing <= 1'b0;
       pin_beat <= 7'd0;
       pin_row <= 10'd0;
@@ -192,8 +195,8 @@ module nlm_stream_in
   // start flag of the head beat from a register, as it selects the position that the sequencer checks
   assign fifo_read_next = fifo_read + 2'(beat_accept);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       head_start <= 1'b0;
     end else if (frame_beat && fifo_write == fifo_read_next) begin
       head_start <= opening;
@@ -210,8 +213,8 @@ module nlm_stream_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       fifo_write <= 2'd0;
       fifo_read <= 2'd0;
       fifo_count <= 3'd0;
@@ -230,8 +233,8 @@ module nlm_stream_in
   assign fifo_ok = fifo_count_next + 3'(ready_q) < 3'(DEPTH);
   assign frame_ok = framing_next ? (!ready_q || !at_last_next) : (start_available && !closing);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= fifo_ok && frame_ok;
@@ -272,8 +275,8 @@ module nlm_stream_in
     end
 
     // global row, macro and late column at the pin
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge flush_rst_n) begin
+      if (!flush_rst_n) begin
         pin_global <= '0;
         pin_macro <= 3'd0;
         pin_column <= '0;
@@ -309,8 +312,8 @@ module nlm_stream_in
     assign beat_position = '{row: core_global, macro: core_macro, beat: core_beat, incoming: core_row >= 10'd3,
                              column: core_column};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge flush_rst_n) begin
+      if (!flush_rst_n) begin
         core_beat <= 7'd0;
         core_row <= 10'd0;
         core_last_beat <= 7'd0;
@@ -364,8 +367,8 @@ module nlm_stream_in
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge flush_rst_n) begin
+      if (!flush_rst_n) begin
         pin_entry_valid <= 1'b0;
       end else begin
         pin_entry_valid <= refresh || (pin_entry_valid && !skipping && !closing);
@@ -385,8 +388,8 @@ module nlm_stream_in
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge flush_rst_n) begin
+      if (!flush_rst_n) begin
         queue_write <= 3'd0;
         queue_read <= 3'd0;
         pin_pointer <= 3'd0;
@@ -421,8 +424,8 @@ module nlm_stream_in
             column: head_entry.base_column}
         : '{row: core_global, macro: core_macro, beat: core_beat, incoming: core_row >= 10'd3, column: core_column};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge flush_rst_n) begin
+      if (!flush_rst_n) begin
         core_beat <= 7'd0;
         core_row <= 10'd0;
         core_last_beat <= 7'd0;

@@ -3,7 +3,9 @@ module nlm_stream_out
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  flush_rst_n,
   input  logic                  scan_en,
+  input  logic                  hold_start,
   input  logic                  in_valid,
   input  logic [PIXEL_BITS-1:0] in_pixel,
   input  logic                  in_frame_start,
@@ -31,17 +33,18 @@ module nlm_stream_out
   assign beat_done = in_valid && write_position == 2'd3;
 
   // the output register loads whenever it is empty or its beat is being taken
+  // It takes no beat at the edge that starts a self-test, the last edge before the flush, so that no beat follows
+  // the one on offer.
   assign output_open = !m_out_tvalid || m_out_tready;
-  assign take_beat = output_open && full_beats != '0;
+  assign take_beat = output_open && full_beats != '0 && !hold_start;
 
   // pointers and handshake on the free clock
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
       write_position <= '0;
       write_beat <= '0;
       read_beat <= '0;
       full_beats <= '0;
-      m_out_tvalid <= 1'b0;
       beat_taken <= 1'b0;
     end else begin
       if (in_valid) begin
@@ -56,10 +59,17 @@ module nlm_stream_out
       if (beat_done != take_beat) begin
         full_beats <= beat_done ? full_beats + 1'b1 : full_beats - 1'b1;
       end
-      if (output_open) begin
-        m_out_tvalid <= full_beats != '0;
-      end
       beat_taken <= m_out_tvalid && m_out_tready;
+    end
+  end
+
+  // The output register stays on the block reset, so that a beat offered when a self-test starts is held until it
+  // is taken. The flush empties the buffer, so no beat follows it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_out_tvalid <= 1'b0;
+    end else if (output_open) begin
+      m_out_tvalid <= take_beat;
     end
   end
 

@@ -1,4 +1,5 @@
-# Chebec-NLM, the specification's limits for the block chebec_nlm
+# Chebec-NLM, the specification's limits for the block chebec_nlm: ten lanes and twelve macros at 160 MHz, with the
+# memory built-in self-test of release 2.0
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -47,6 +48,20 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# memory self-test controls and results, from the chip's test controller, which may sit across the die
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+# the self-test is idle in scan shift; its pins take the scan ports' budget there
+[[timing.port]]
+name = "mbist_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # every port, clocks included
 [[timing.port]]
 name = "*"
@@ -63,7 +78,7 @@ max = 5.0
 figure = "bench_latency_cycles"
 max = 46
 
-# outline fixed at RTL freeze: 1942.56 x 2528.82 um, 1.3:1, 62% starting utilization, within 5 mm2
+# the outline, fixed at RTL freeze: 1942.56 x 2528.82 um, 1.3:1, 62% starting utilization, within 5 mm2
 [[goal]]
 figure = "die_area_um2"
 max = 4912400

@@ -31,6 +31,7 @@ module chebec_nlm_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_PULSE = 3;
+  localparam int READY_HOLD_BEAT = 4;
 
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;
@@ -52,6 +53,14 @@ module chebec_nlm_tb;
 
   localparam int PACED_GAP = 48;
   localparam int BEHIND_DELAY = 24;
+  localparam int FRAME_END_STALL = 30;
+
+  localparam int SELFTEST_DONE = 5129;
+  localparam int SELFTEST_ABANDONED_RETURN = 5;
+  localparam int SELFTEST_IDLE = 0;
+  localparam int SELFTEST_RUNNING = 1;
+  localparam int SELFTEST_RETURNING = 2;
+  localparam int SCAN_PROBE_EDGES = 4400;
 
   // ports
   logic clk;
@@ -75,6 +84,9 @@ module chebec_nlm_tb;
   logic m_out_tready;
   logic m_out_tlast;
   logic m_out_tuser;
+  logic mbist_start;
+  logic mbist_done;
+  logic [11:0] mbist_fail;
 
   chebec_nlm dut (
     .clk(clk),
@@ -97,11 +109,15 @@ module chebec_nlm_tb;
     .m_out_tvalid(m_out_tvalid),
     .m_out_tready(m_out_tready),
     .m_out_tlast(m_out_tlast),
-    .m_out_tuser(m_out_tuser)
+    .m_out_tuser(m_out_tuser),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   // run settings
   string test_name;
+  string test_list[$];
   int seed;
   real period_ns;
   longint cycle;
@@ -206,10 +222,33 @@ module chebec_nlm_tb;
   logic stalled_user;
   longint last_current_ready;
   longint release_edge;
-  logic [68:0] midcycle_outputs;
+  logic [81:0] midcycle_outputs;
   bit midcycle_valid;
   longint first_accept_after_release;
   bit overlap_stall_request;
+  bit output_taken;
+
+  // self-test, as seen at the ports
+  bit start_low;
+  longint rise_edge;
+  bit rise_taken;
+  int selftest_state;
+  longint selftest_start;
+  longint selftest_stop;
+  longint selftest_return;
+  longint return_from;
+  longint done_edge;
+  bit selftest_complete;
+  bit selftest_undefined;
+  bit output_abandon_pending;
+  bit fail_undefined;
+  logic [11:0] fail_kept;
+  bit scan_probe;
+  bit figure_printed;
+  bit window_wanted;
+  int selftest_runs;
+  int selftest_complete_runs;
+  int selftest_ignored;
 
   // driver state
   beat_t current_beats[$];
@@ -226,10 +265,15 @@ module chebec_nlm_tb;
   int reset_countdown;
   bit test_mode_wanted;
   bit scan_en_wanted;
+  bit start_wanted;
+  int hold_frame;
+  int hold_beat;
   int ready_mode;
   int ready_percent;
   int pulse_countdown;
   bit ready_driver_stop;
+  bit stall_frame_end;
+  int frame_end_wait;
 
   // stimulus settings
   int current_gap_mode;
@@ -444,7 +488,8 @@ module chebec_nlm_tb;
     end
   endfunction
 
-  function automatic void reset_scoreboard();
+  // frames in flight cut short, their output rows so far checked
+  function automatic void abandon_output();
     for (int frame = 0; frame < frame_state.size(); frame++) begin
       if (frame_state[frame] == FRAME_LIVE) begin
         check_partial_frame(frame);
@@ -457,6 +502,10 @@ module chebec_nlm_tb;
     output_frame = frame_state.size();
     output_row = 0;
     output_column = 0;
+  endfunction
+
+  function automatic void reset_scoreboard();
+    abandon_output();
     current_open = -1;
     previous_queue.delete();
     shadow_width = DEFAULT_WIDTH;
@@ -508,7 +557,7 @@ module chebec_nlm_tb;
     int position;
 
     if (output_frame >= frame_state.size()) begin
-      fail("m_out_tvalid high with no frame started since reset");
+      fail("m_out_tvalid high with no frame started since reset or the last self-test run");
       return;
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -537,7 +586,7 @@ module chebec_nlm_tb;
     width = frame_width[frame];
     height = frame_height[frame];
     expected_user = (output_row == 0 && output_column == 0);
-    expected_last = (output_column + 4 == width);
+    expected_last = (output_row == height - 1 && output_column + 4 == width);
     if (m_out_tuser !== expected_user) begin
       fail($sformatf("frame %0d row %0d column %0d: m_out_tuser is %b, expected %b", frame, output_row, output_column,
                      m_out_tuser, expected_user));
@@ -598,6 +647,162 @@ module chebec_nlm_tb;
     return test_mode === 1'b1 ? 1 : 3;
   endfunction
 
+  // self-test rules at every edge, from mbist_start, test_mode and scan_en as sampled
+  function automatic bit done_expected();
+    if (selftest_state == SELFTEST_RUNNING) begin
+      return cycle > selftest_start + SELFTEST_DONE;
+    end
+    if (selftest_state == SELFTEST_RETURNING) begin
+      return selftest_complete && cycle <= selftest_stop + 1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void take_selftest();
+    if (selftest_state != SELFTEST_IDLE) begin
+      fail($sformatf("bench: rise at edge %0d before the run before it returned", rise_edge));
+    end
+    selftest_runs++;
+    if (window_wanted) begin
+      $display("FIGURE selftest_from_ns %0.3f", $realtime);
+    end
+    selftest_state = SELFTEST_RUNNING;
+    selftest_start = rise_edge;
+    selftest_stop = -1;
+    selftest_return = -1;
+    done_edge = -1;
+    fail_undefined = 1'b0;
+
+    // frames in flight are abandoned, but a configuration beat taken at S+1 is kept and a beat held at the output
+    // goes on being offered
+    current_open = -1;
+    previous_queue.delete();
+    output_abandon_pending = output_stalled;
+    if (!output_stalled) begin
+      abandon_output();
+    end
+    if (output_stalled) begin
+      $display("self-test run %0d taken, rise at edge %0d, a beat held at the output", selftest_runs, rise_edge);
+    end else begin
+      $display("self-test run %0d taken, rise at edge %0d", selftest_runs, rise_edge);
+    end
+  endfunction
+
+  function automatic void watch_selftest();
+    longint edge_offset;
+    if (scan_probe) begin
+      start_low = 1'b0;
+      rise_edge = -1;
+      return;
+    end
+
+    // reset ends a run at once and clears the result
+    if (rst_n !== 1'b1) begin
+      if (checks_armed && (mbist_done !== 1'b0 || mbist_fail !== 12'h000)) begin
+        fail($sformatf("in reset: mbist_done=%b mbist_fail=%b, expected clear", mbist_done, mbist_fail));
+      end
+      selftest_state = SELFTEST_IDLE;
+      selftest_undefined = 1'b0;
+      output_abandon_pending = 1'b0;
+      fail_undefined = 1'b0;
+      start_low = 1'b0;
+      rise_edge = -1;
+      return;
+    end
+    edge_offset = cycle - selftest_start;
+
+    // outputs before this edge
+    if (checks_armed && !selftest_undefined) begin
+      if (mbist_done !== done_expected()) begin
+        fail($sformatf("mbist_done is %b at edge S+%0d, expected %b", mbist_done, edge_offset, done_expected()));
+      end
+      if (!fail_undefined && mbist_fail !== 12'h000) begin
+        fail($sformatf("mbist_fail is %b at edge S+%0d with a fault-free memory", mbist_fail, edge_offset));
+      end
+      if (fail_undefined && mbist_fail !== fail_kept) begin
+        fail($sformatf("mbist_fail changed from %b to %b before a new run", fail_kept, mbist_fail));
+      end
+    end
+    if (selftest_state != SELFTEST_IDLE && mbist_done === 1'b1 && done_edge < 0) begin
+      done_edge = cycle - 1;
+      if (!figure_printed) begin
+        $display("FIGURE mbist_cycles %0d", done_edge - selftest_start);
+        figure_printed = 1'b1;
+      end
+      if (window_wanted) begin
+        $display("FIGURE selftest_to_ns %0.3f", $realtime);
+        window_wanted = 1'b0;
+      end
+    end
+
+    // both input ports stop from S+2 until the block returns
+    if (selftest_state != SELFTEST_IDLE && !selftest_undefined && edge_offset >= 2 &&
+        (selftest_return < 0 || cycle <= selftest_return + 1) && (s_cur_tready !== 1'b0 || s_prv_tready !== 1'b0)) begin
+      fail($sformatf("input port ready at edge S+%0d during a self-test run: s_cur_tready=%b s_prv_tready=%b",
+                     edge_offset, s_cur_tready, s_prv_tready));
+    end
+
+    // the held beat taken, then nothing more of the abandoned frames
+    if (output_abandon_pending && output_taken) begin
+      output_abandon_pending = 1'b0;
+      abandon_output();
+      $display("self-test run %0d: held beat taken at edge S+%0d", selftest_runs, edge_offset);
+    end
+
+    // return: first edge from F+1, or F+5 for an abandoned run, with m_out_tvalid low before it
+    if (selftest_state == SELFTEST_RETURNING) begin
+      if (selftest_return >= 0 && cycle == selftest_return + 2) begin
+        if (!selftest_undefined && s_cur_tready !== 1'b1) begin
+          fail($sformatf("s_cur_tready is %b at edge E+2 after the return at edge F+%0d", s_cur_tready,
+                         selftest_return - selftest_stop));
+        end
+        $display("self-test run %0d: returned at edge F+%0d (S+%0d)", selftest_runs, selftest_return - selftest_stop,
+                 selftest_return - selftest_start);
+        if (selftest_undefined) begin
+          fail_undefined = 1'b1;
+          fail_kept = mbist_fail;
+        end
+        selftest_undefined = 1'b0;
+        selftest_state = SELFTEST_IDLE;
+      end else if (selftest_return < 0 && cycle >= return_from && m_out_tvalid === 1'b0) begin
+        selftest_return = cycle;
+      end
+    end
+
+    // decision on a rise one edge after it
+    if (rise_edge >= 0 && cycle == rise_edge + 1) begin
+      rise_taken = test_mode === 1'b0 && scan_en === 1'b0;
+      if (rise_taken) begin
+        take_selftest();
+      end else begin
+        selftest_ignored++;
+        $display("rise of mbist_start at edge %0d not taken: test_mode=%b scan_en=%b at the edge after", rise_edge,
+                 test_mode, scan_en);
+      end
+      rise_edge = -1;
+    end
+
+    // end of the run
+    if (selftest_state == SELFTEST_RUNNING && mbist_start === 1'b0) begin
+      selftest_stop = cycle;
+      selftest_complete = cycle >= selftest_start + SELFTEST_DONE;
+      return_from = cycle + (selftest_complete ? 1 : SELFTEST_ABANDONED_RETURN);
+      selftest_state = SELFTEST_RETURNING;
+      if (selftest_complete) begin
+        selftest_complete_runs++;
+        $display("self-test run %0d complete at edge S+%0d", selftest_runs, cycle - selftest_start);
+      end else begin
+        $display("self-test run %0d abandoned at edge S+%0d", selftest_runs, cycle - selftest_start);
+      end
+    end
+
+    // a rise is mbist_start high after it was sampled low since the release
+    if (mbist_start === 1'b1 && start_low) begin
+      rise_edge = cycle;
+    end
+    start_low = mbist_start === 1'b0;
+  endfunction
+
   // reset and stream rules at every edge
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -618,19 +823,24 @@ module chebec_nlm_tb;
     end else begin
       quiet = 1'b0;
     end
+    // a scan shift in operation leaves nothing of the state to check
+    if (scan_probe) begin
+      quiet = 1'b1;
+    end
     if (cycle > 3) begin
       checks_armed = 1'b1;
     end
 
-    if (checks_armed && quiet) begin
+    if (checks_armed && quiet && !scan_probe) begin
       if (s_cur_tready !== 1'b0 || s_prv_tready !== 1'b0 || m_out_tvalid !== 1'b0) begin
         fail($sformatf("port active in reset or before the synchronized release: s_cur_tready=%b s_prv_tready=%b m_out_tvalid=%b",
                        s_cur_tready, s_prv_tready, m_out_tvalid));
       end
     end
 
-    if (checks_armed && midcycle_valid && rst_n &&
-        midcycle_outputs !== {s_cur_tready, s_prv_tready, m_out_tvalid, m_out_tlast, m_out_tuser, m_out_tdata}) begin
+    if (checks_armed && midcycle_valid && rst_n && !scan_probe && !selftest_undefined &&
+        midcycle_outputs !== {mbist_done, mbist_fail, s_cur_tready, s_prv_tready, m_out_tvalid, m_out_tlast, m_out_tuser,
+                              m_out_tdata}) begin
       fail("an output changed in the second half of the cycle, after the inputs changed");
     end
     midcycle_valid = 1'b0;
@@ -669,6 +879,7 @@ module chebec_nlm_tb;
     if (current_taken) begin
       accept_current(s_cur_tdata, s_cur_tuser);
     end
+    output_taken = !quiet && m_out_tvalid === 1'b1 && m_out_tready === 1'b1;
     if (!quiet && m_out_tvalid === 1'b1) begin
       check_output_offer();
       if (m_out_tready === 1'b1 && output_frame < frame_state.size()) begin
@@ -679,6 +890,7 @@ module chebec_nlm_tb;
     stalled_data = m_out_tdata;
     stalled_last = m_out_tlast;
     stalled_user = m_out_tuser;
+    watch_selftest();
 
     if (error_count >= ERROR_LIMIT) begin
       finish_test();
@@ -690,6 +902,14 @@ module chebec_nlm_tb;
     end
     ->monitor_done;
   end
+
+  // beats of the frame at the output taken so far
+  function automatic int output_beat();
+    if (output_frame >= frame_state.size()) begin
+      return 0;
+    end
+    return (output_row * frame_width[output_frame] + output_column) / 4;
+  endfunction
 
   // stimulus, changed only at the falling edge
   function automatic bit may_offer(beat_t beat, longint last_accept);
@@ -716,6 +936,7 @@ module chebec_nlm_tb;
     end
     test_mode = test_mode_wanted;
     scan_en = scan_en_wanted;
+    mbist_start = start_wanted;
 
     if (!rst_n) begin
       current_holding = 1'b0;
@@ -758,6 +979,9 @@ module chebec_nlm_tb;
       READY_RANDOM: begin
         m_out_tready = random_chance(STREAM_READY, ready_percent);
       end
+      READY_HOLD_BEAT: begin
+        m_out_tready = !(output_frame == hold_frame && output_beat() >= hold_beat);
+      end
       READY_PULSE: begin
         if (pulse_countdown == 0) begin
           m_out_tready = 1'b1;
@@ -771,6 +995,17 @@ module chebec_nlm_tb;
         m_out_tready = 1'b1;
       end
     endcase
+
+    // hold back the last beat of each frame
+    if (stall_frame_end && m_out_tvalid === 1'b1 && output_frame < frame_state.size() &&
+        output_row == frame_height[output_frame] - 1 && output_column + 4 == frame_width[output_frame]) begin
+      frame_end_wait++;
+      if (frame_end_wait <= FRAME_END_STALL) begin
+        m_out_tready = 1'b0;
+      end
+    end else begin
+      frame_end_wait = 0;
+    end
   end
 
   // test helpers
@@ -808,7 +1043,8 @@ module chebec_nlm_tb;
   // outputs settle after the rising edge and must not follow the inputs that change at the falling edge
   always @(posedge clk) begin
     #(period_ns / 4.0);
-    midcycle_outputs = {s_cur_tready, s_prv_tready, m_out_tvalid, m_out_tlast, m_out_tuser, m_out_tdata};
+    midcycle_outputs = {mbist_done, mbist_fail, s_cur_tready, s_prv_tready, m_out_tvalid, m_out_tlast, m_out_tuser,
+                        m_out_tdata};
     midcycle_valid = 1'b1;
   end
 
@@ -819,6 +1055,10 @@ module chebec_nlm_tb;
       if (s_cur_tready !== 1'b0 || s_prv_tready !== 1'b0 || m_out_tvalid !== 1'b0) begin
         fail($sformatf("port still active %0.2f ns after rst_n fell: s_cur_tready=%b s_prv_tready=%b m_out_tvalid=%b",
                        period_ns / 4.0, s_cur_tready, s_prv_tready, m_out_tvalid));
+      end
+      if (mbist_done !== 1'b0 || mbist_fail !== 12'h000) begin
+        fail($sformatf("self-test result not clear %0.2f ns after rst_n fell: mbist_done=%b mbist_fail=%b",
+                       period_ns / 4.0, mbist_done, mbist_fail));
       end
     end
   end
@@ -1113,6 +1353,59 @@ module chebec_nlm_tb;
              checked, ignored_configurations, discarded_current, discarded_previous);
   endfunction
 
+  function automatic void seed_streams(int value);
+    for (int stream = 0; stream < 4; stream++) begin
+      random_state[stream] = 32'h9e3779b9 ^ (32'(value) * 32'h85ebca6b) ^ (32'(stream + 1) * 32'hc2b2ae35);
+      if (random_state[stream] == 0) begin
+        random_state[stream] = 1;
+      end
+    end
+  endfunction
+
+  // +test=A,B runs A, then B in the same run
+  function automatic void split_tests();
+    int first;
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        test_list.push_back(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endfunction
+
+  // A test that follows another starts from the settings of a run of its own, and from the seed that a run of its
+  // own would have, one higher for each earlier run of the same test.
+  task automatic next_test(int index);
+    int repeats;
+    wait_done(20000, "frames of the test before");
+    repeats = 0;
+    for (int earlier = 0; earlier < index; earlier++) begin
+      if (test_list[earlier] == test_list[index]) begin
+        repeats++;
+      end
+    end
+    seed_streams(seed + repeats);
+    $display("test %s follows, seed %0d", test_list[index], seed + repeats);
+    current_gap_mode = GAP_NONE;
+    previous_gap_mode = GAP_NONE;
+    previous_mode = PREVIOUS_FREE;
+    framing_noise = 1'b0;
+    measure_latency = 1'b0;
+    check_frame_end = 1'b0;
+    worst_latency = 0;
+    latency_groups = 0;
+    worst_frame_end = 0;
+    stall_frame_end = 1'b0;
+    frame_end_wait = 0;
+    ready_mode = READY_HIGH;
+    ready_driver_stop = 1'b0;
+    overlap_stall_request = 1'b0;
+    discarded_current = 0;
+    discarded_previous = 0;
+    ignored_configurations = 0;
+  endtask
+
   // tests
   task automatic run_throughput(bit temporal);
     int frames;
@@ -1195,6 +1488,8 @@ module chebec_nlm_tb;
   endtask
 
   task automatic run_sizes();
+    // each frame's last beat held under a stall
+    stall_frame_end = 1'b1;
     stimulus::push_configuration(8, 4, 60, 1);
     stimulus::push_frame(8, 4, 1'b1, PATTERN_TEXTURE);
     stimulus::push_configuration(512, 4, 16, 0);
@@ -1487,6 +1782,414 @@ module chebec_nlm_tb;
     print_frames_summary();
   endtask
 
+  // self-test helpers, each returning just after the monitor has judged an edge
+  task automatic wait_edge(longint target);
+    while (cycle < target) begin
+      step(1);
+    end
+  endtask
+
+  // mbist_start sampled high from the next edge, S; returns after the decision at S+1
+  task automatic start_run(string label, bit taken);
+    int runs;
+    int ignored;
+    runs = selftest_runs;
+    ignored = selftest_ignored;
+    start_wanted = 1'b1;
+    step(2);
+    if (taken && selftest_runs != runs + 1) begin
+      fail($sformatf("%s: rise of mbist_start not taken", label));
+    end
+    if (!taken && selftest_ignored != ignored + 1) begin
+      fail($sformatf("%s: rise of mbist_start taken or not seen", label));
+    end
+  endtask
+
+  // mbist_start sampled low first at edge F
+  task automatic stop_run_at(longint target);
+    wait_edge(target - 1);
+    start_wanted = 1'b0;
+    step(1);
+  endtask
+
+  task automatic wait_return(string label);
+    for (int waited = 0; waited < 20000 && selftest_state != SELFTEST_IDLE; waited++) begin
+      step(1);
+    end
+    if (selftest_state != SELFTEST_IDLE) begin
+      fail($sformatf("%s: the block did not return after the self-test run", label));
+    end
+  endtask
+
+  task automatic check_accepted_at_return(int serial, string label);
+    step(1);
+    if (!current_accept_time.exists(serial) || current_accept_time[serial] != selftest_return + 2) begin
+      fail($sformatf("%s: beat offered during the run taken at edge %0d, expected E+2 = %0d", label,
+                     current_accept_time.exists(serial) ? current_accept_time[serial] : -1, selftest_return + 2));
+    end
+  endtask
+
+  // a frame with the settings in force, checked whole
+  task automatic check_next_frame(int width, int height, bit temporal, int pattern, string label);
+    int frame;
+    frame = frame_state.size();
+    stimulus::push_frame(width, height, temporal, pattern);
+    wait_done(20000 + 5 * width * height, label);
+    if (frame_state.size() <= frame || frame_state[frame] != FRAME_CHECKED ||
+        frame_output_pixels[frame] != width * height) begin
+      fail($sformatf("%s: frame not received whole", label));
+    end
+  endtask
+
+  // a beat of the frame held under an output stall for some edges, counted from 0 in the frame
+  task automatic wait_held_beat(int frame, int position, int edges);
+    int held;
+    held = 0;
+    for (int waited = 0; waited < 5000 && held < edges; waited++) begin
+      step(1);
+      if (output_stalled && output_frame == frame && output_beat() == position) begin
+        held++;
+      end else begin
+        held = 0;
+      end
+    end
+    if (held < edges) begin
+      report_state();
+      fail($sformatf("beat %0d of frame %0d never held at the output", position, frame));
+    end
+  endtask
+
+  // Scan chains, seen at scan_out, shift with scan_en high in operation too, so a netlist with chains cannot take a
+  // rise with scan_en high and keep its state. The probe shifts in test mode and ends with a reset.
+  task automatic probe_scan_chains(output bit present);
+    present = 1'b0;
+    scan_probe = 1'b1;
+    test_mode_wanted = 1'b1;
+    scan_en_wanted = 1'b1;
+    for (int edge_index = 0; edge_index < 2 * SCAN_PROBE_EDGES; edge_index++) begin
+      scan_in = edge_index < SCAN_PROBE_EDGES ? 8'hff : 8'h00;
+      step(1);
+      if (scan_out !== 8'h00) begin
+        present = 1'b1;
+      end
+    end
+    scan_in = 8'h00;
+    scan_en_wanted = 1'b0;
+    test_mode_wanted = 1'b0;
+    step(2);
+    request_reset(4);
+    scan_probe = 1'b0;
+    wait_release();
+    step(4);
+    if (present) begin
+      $display("scan chains seen at scan_out");
+    end else begin
+      $display("no scan chain seen at scan_out");
+    end
+  endtask
+
+  // a fault-free run, the settings kept through it, and two runs back to back
+  task automatic run_selftest();
+    int kept_serial;
+    int late_serial;
+    int start_serial;
+    stimulus::push_configuration(24, 6, 77, 1);
+    stimulus::push_frame(24, 6, 1'b1, PATTERN_TEXTURE);
+    wait_done(20000, "frame before the self-test");
+
+    // configuration beats taken at S and at S+1, the later one in force after the run, then a frame offered from S+2 on
+    // with a stray previous-frame beat before it; the run's span is printed for a power window
+    window_wanted = 1'b1;
+    start_wanted = 1'b1;
+    kept_serial = current_serial;
+    stimulus::push_configuration(16, 5, 33, 1);
+    step(1);
+    late_serial = current_serial;
+    stimulus::push_configuration(12, 7, 99, 1);
+    start_serial = current_serial;
+    stimulus::push_stray_previous(1);
+    stimulus::push_frame(12, 7, 1'b1, PATTERN_SPECKLE);
+    step(1);
+    if (selftest_runs != 1) begin
+      fail("fault-free run: rise of mbist_start not taken");
+    end
+    stop_run_at(selftest_start + SELFTEST_DONE + 40);
+    wait_return("fault-free run");
+    if (!current_accept_time.exists(kept_serial) || current_accept_time[kept_serial] != selftest_start ||
+        !current_accept_time.exists(late_serial) || current_accept_time[late_serial] != selftest_start + 1) begin
+      fail("fault-free run: configuration beats not taken at edges S and S+1");
+    end
+    check_accepted_at_return(start_serial, "fault-free run");
+    wait_done(20000, "first frame after the self-test");
+    if (discarded_previous != 1) begin
+      fail($sformatf("%0d previous-frame beats discarded, the stray one expected", discarded_previous));
+    end
+
+    // two runs, mbist_start low for two edges between them, the first ending at the edge that completes it
+    stimulus::push_configuration(12, 4, 200, 0);
+    step(20);
+    start_run("first of two runs", 1'b1);
+    stop_run_at(selftest_start + SELFTEST_DONE);
+    step(1);
+    start_run("second of two runs", 1'b1);
+    stop_run_at(selftest_start + SELFTEST_DONE + 3);
+    wait_return("second of two runs");
+    check_next_frame(12, 4, 1'b0, PATTERN_EXTREME, "first frame after two runs");
+    print_frames_summary();
+  endtask
+
+  // start under an output stall at each beat of an 8x4 frame, then while the output flows
+  task automatic run_selftest_stall();
+    int frame;
+    longint stop;
+    bit temporal;
+    stimulus::push_configuration(8, 4, 45, 0);
+    for (int position = 0; position < 8; position++) begin
+      temporal = position >= 4;
+      if (position == 4) begin
+        stimulus::push_configuration(8, 4, 150, 1);
+      end
+      frame = frame_state.size();
+      hold_frame = frame;
+      hold_beat = position;
+      ready_mode = READY_HOLD_BEAT;
+      stimulus::push_frame(8, 4, temporal, position % 2 == 0 ? PATTERN_TEXTURE : PATTERN_SPECKLE);
+      wait_held_beat(frame, position, 3 + position);
+      start_run($sformatf("stall at beat %0d", position), 1'b1);
+      if (!output_abandon_pending) begin
+        fail($sformatf("stall at beat %0d: no beat held at edge S+1", position));
+      end
+
+      // complete runs at the first and last beat, short ones between; even beats are taken during the run
+      stop = selftest_start + ((position == 0 || position == 7) ? SELFTEST_DONE + 2 : 20 + 40 * position);
+      if (position % 2 == 0) begin
+        wait_edge(selftest_start + (position == 0 ? 1000 : 10));
+        ready_mode = READY_HIGH;
+      end
+      stop_run_at(stop);
+      if (position % 2 == 1) begin
+        wait_edge(stop + 12);
+        if (selftest_state != SELFTEST_RETURNING || selftest_return >= 0) begin
+          fail($sformatf("stall at beat %0d: returned while the held beat waited", position));
+        end
+        ready_mode = READY_HIGH;
+      end
+      wait_return($sformatf("stall at beat %0d", position));
+      check_next_frame(8, 4, temporal, PATTERN_RANDOM, $sformatf("first frame after the stall at beat %0d", position));
+    end
+
+    // mid-frame on both inputs: a held beat taken at S+1, random and pulsed m_out_tready
+    for (int flow = 0; flow < 3; flow++) begin
+      temporal = flow != 1;
+      stimulus::push_configuration(20, 8, 1 + 90 * flow, int'(temporal));
+      frame = frame_state.size();
+      stimulus::push_frame(20, 8, temporal, PATTERN_SPECKLE);
+      stimulus::push_frame(20, 8, temporal, PATTERN_TEXTURE);
+      ready_mode = flow == 1 ? READY_RANDOM : flow == 2 ? READY_PULSE : READY_HIGH;
+      for (int waited = 0; waited < 20000 && (frame_current_beats.size() < frame + 2 ||
+                                              (temporal && frame_previous_beats[frame + 1] == 0)); waited++) begin
+        step(1);
+      end
+      wait_edge(cycle + 5 + 7 * flow);
+      if (flow == 0) begin
+        ready_mode = READY_LOW;
+        wait_held_beat(output_frame, output_beat(), 2);
+      end
+      start_wanted = 1'b1;
+      step(1);
+      current_beats.delete();
+      previous_beats.delete();
+      if (flow == 0) begin
+        ready_mode = READY_HIGH;
+      end
+      step(1);
+      if (selftest_state != SELFTEST_RUNNING || selftest_start != cycle - 1) begin
+        fail($sformatf("flowing output %0d: rise of mbist_start not taken", flow));
+      end
+      stop_run_at(selftest_start + (flow == 0 ? SELFTEST_DONE + 1 : flow == 1 ? 300 : 2));
+      wait_return($sformatf("flowing output %0d", flow));
+      ready_mode = READY_HIGH;
+      check_next_frame(20, 8, temporal, PATTERN_NOISE, $sformatf("first frame after flowing output %0d", flow));
+    end
+    hold_frame = -1;
+    print_frames_summary();
+  endtask
+
+  // abandoned runs, rises that are not taken, and reset in a run
+  task automatic run_selftest_abort();
+    int stops[6];
+    int start_serial;
+    longint released;
+    bit chains;
+    stops = '{1, 3, 6, 100, 2600, SELFTEST_DONE - 1};
+    probe_scan_chains(chains);
+
+    stimulus::push_configuration(16, 6, 60, 1);
+    stimulus::push_frame(16, 6, 1'b1, PATTERN_TEXTURE);
+    wait_done(20000, "frame before the self-test");
+    foreach (stops[index]) begin
+      start_wanted = 1'b1;
+      step(1);
+      if (stops[index] == 1) begin
+        start_wanted = 1'b0;
+      end
+      step(1);
+      if (selftest_state == SELFTEST_IDLE || selftest_start != cycle - 1) begin
+        fail($sformatf("run abandoned at S+%0d: rise of mbist_start not taken", stops[index]));
+      end
+      start_serial = current_serial;
+      stimulus::push_frame(16, 6, 1'b1, PATTERN_SPECKLE);
+      if (stops[index] > 1) begin
+        stop_run_at(selftest_start + stops[index]);
+      end
+      wait_return($sformatf("run abandoned at S+%0d", stops[index]));
+      check_accepted_at_return(start_serial, $sformatf("run abandoned at S+%0d", stops[index]));
+      wait_done(20000, $sformatf("first frame after the run abandoned at S+%0d", stops[index]));
+    end
+    start_run("run complete at its first edge", 1'b1);
+    stop_run_at(selftest_start + SELFTEST_DONE);
+    wait_return("run complete at its first edge");
+    check_next_frame(16, 6, 1'b1, PATTERN_EXTREME, "first frame after the shortest complete run");
+
+    // an abandoned run whose held beat is taken well after F+5
+    ready_mode = READY_HOLD_BEAT;
+    hold_frame = frame_state.size();
+    hold_beat = 5;
+    stimulus::push_frame(16, 6, 1'b1, PATTERN_RANDOM);
+    wait_held_beat(hold_frame, hold_beat, 6);
+    start_run("abandoned run with a held beat", 1'b1);
+    stop_run_at(selftest_start + 50);
+    wait_edge(selftest_stop + 9);
+    ready_mode = READY_HIGH;
+    wait_return("abandoned run with a held beat");
+    if (selftest_return < selftest_stop + 10) begin
+      fail("abandoned run returned before its held beat was taken");
+    end
+    hold_frame = -1;
+    check_next_frame(16, 6, 1'b1, PATTERN_TEXTURE, "first frame after the abandoned run with a held beat");
+
+    // test_mode high at the edge after the rise: not taken, and ignored while mbist_start stays high
+    test_mode_wanted = 1'b1;
+    step(2);
+    start_run("rise in test mode", 1'b0);
+    released = cycle;
+    check_next_frame(16, 6, 1'b1, PATTERN_SPECKLE, "frame after the rise in test mode");
+    test_mode_wanted = 1'b0;
+    wait_edge(released + SELFTEST_DONE + 200);
+    check_next_frame(16, 6, 1'b1, PATTERN_TEXTURE, "frame with mbist_start high after test mode");
+    start_wanted = 1'b0;
+    step(3);
+    start_run("rise after the one in test mode", 1'b1);
+    stop_run_at(selftest_start + 40);
+    wait_return("rise after the one in test mode");
+
+    // test_mode high at S alone does not stop the run
+    start_wanted = 1'b1;
+    test_mode_wanted = 1'b1;
+    step(1);
+    test_mode_wanted = 1'b0;
+    step(1);
+    if (selftest_state != SELFTEST_RUNNING || selftest_start != cycle - 1) begin
+      fail("rise with test_mode high at S alone not taken");
+    end
+    stop_run_at(selftest_start + 30);
+    wait_return("rise with test_mode high at S alone");
+    check_next_frame(16, 6, 1'b1, PATTERN_SPECKLE, "frame after the rise with test_mode high at S alone");
+
+    // scan_en high at the edge after the rise, which shifts the chains of a netlist that has them
+    if (chains) begin
+      $display("rise with scan_en high left out: scan_en shifts the scan chains seen at scan_out");
+    end else begin
+      start_wanted = 1'b1;
+      step(1);
+      scan_en_wanted = 1'b1;
+      step(1);
+      scan_en_wanted = 1'b0;
+      if (rise_taken || selftest_state != SELFTEST_IDLE) begin
+        fail("rise with scan_en high at the edge after it taken");
+      end
+      for (int waited = 0; waited < 40; waited++) begin
+        step(1);
+        if (s_cur_tready !== 1'b1) begin
+          fail("s_cur_tready low after a rise with scan_en high");
+        end
+      end
+
+      // scan_en high in operation opens every clock gate, so the block starts again from a reset
+      request_reset(4);
+      wait_release();
+      step(4);
+      start_wanted = 1'b0;
+      step(2);
+      start_wanted = 1'b1;
+      scan_en_wanted = 1'b1;
+      step(1);
+      scan_en_wanted = 1'b0;
+      step(1);
+      if (selftest_state != SELFTEST_RUNNING || selftest_start != cycle - 1) begin
+        fail("rise with scan_en high at S alone not taken");
+      end
+      stop_run_at(selftest_start + 10);
+      wait_return("rise with scan_en high at S alone");
+      request_reset(4);
+      wait_release();
+      step(4);
+    end
+
+    // reset in a run, with mbist_start high through it, which is no rise
+    stimulus::push_configuration(20, 6, 70, 1);
+    start_run("run cut by reset", 1'b1);
+    wait_edge(selftest_start + 2000);
+    request_reset(4);
+    stimulus::push_configuration(20, 6, 70, 1);
+    stimulus::push_frame(20, 6, 1'b1, PATTERN_TEXTURE);
+    wait_release();
+    released = cycle;
+    check_first_accept();
+    wait_done(20000, "frame after the reset in a run");
+    wait_edge(released + SELFTEST_DONE + 200);
+    check_next_frame(20, 6, 1'b1, PATTERN_SPECKLE, "frame with mbist_start high through reset");
+    if (selftest_state != SELFTEST_IDLE) begin
+      fail("mbist_start high through reset taken as a rise");
+    end
+    start_wanted = 1'b0;
+    step(2);
+    start_run("rise after the reset", 1'b1);
+    stop_run_at(selftest_start + 60);
+    wait_return("rise after the reset");
+    check_next_frame(20, 6, 1'b1, PATTERN_EXTREME, "first frame after the run that follows the reset");
+
+    // test_mode high in a run is outside the specification and leaves its result undefined, but that result stays
+    // until the next run, which starts from a clear one
+    start_run("run with test_mode high in it", 1'b1);
+    selftest_undefined = 1'b1;
+    wait_edge(selftest_start + 1000);
+    test_mode_wanted = 1'b1;
+    step(20);
+    test_mode_wanted = 1'b0;
+    stop_run_at(selftest_start + SELFTEST_DONE + 4);
+    wait_return("run with test_mode high in it");
+    $display("result of the run with test_mode high in it: mbist_fail=%b", mbist_fail);
+    step(50);
+    start_run("run after the one with test_mode high", 1'b1);
+    stop_run_at(selftest_start + SELFTEST_DONE + 4);
+    wait_return("run after the one with test_mode high");
+    check_next_frame(20, 6, 1'b1, PATTERN_TEXTURE, "first frame after the runs with test_mode high in one");
+    print_frames_summary();
+  endtask
+
+  // a whole frame of the largest size after a run, for make bist-full-frame alone, since it takes 1.3 million cycles
+  task automatic run_full_frame();
+    cycle_limit = 3000000;
+    stimulus::push_configuration(DEFAULT_WIDTH, DEFAULT_HEIGHT, DEFAULT_SCALE, 1);
+    step(20);
+    start_run("run before the full frame", 1'b1);
+    stop_run_at(selftest_start + SELFTEST_DONE);
+    wait_return("run before the full frame");
+    check_next_frame(DEFAULT_WIDTH, DEFAULT_HEIGHT, 1'b1, PATTERN_SPECKLE, "full frame");
+    print_frames_summary();
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 6.25;
@@ -1497,12 +2200,8 @@ module chebec_nlm_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    for (int stream = 0; stream < 4; stream++) begin
-      random_state[stream] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(stream + 1) * 32'hc2b2ae35);
-      if (random_state[stream] == 0) begin
-        random_state[stream] = 1;
-      end
-    end
+    seed_streams(seed);
+    split_tests();
 
     // settings before the first edge
     rst_n = 1'b0;
@@ -1512,6 +2211,8 @@ module chebec_nlm_tb;
     scan_en = 1'b0;
     scan_en_wanted = 1'b0;
     scan_in = 8'h00;
+    mbist_start = 1'b0;
+    start_wanted = 1'b0;
     s_cur_tvalid = 1'b0;
     s_cur_tdata = '0;
     s_cur_tuser = '0;
@@ -1525,6 +2226,8 @@ module chebec_nlm_tb;
     ready_percent = 50;
     pulse_countdown = 0;
     ready_driver_stop = 1'b0;
+    stall_frame_end = 1'b0;
+    frame_end_wait = 0;
     cycle = 0;
     cycle_limit = 400000;
     error_count = 0;
@@ -1568,6 +2271,29 @@ module chebec_nlm_tb;
     current_gap_mode = GAP_NONE;
     previous_gap_mode = GAP_NONE;
     previous_mode = PREVIOUS_FREE;
+    output_taken = 1'b0;
+    start_low = 1'b0;
+    rise_edge = -1;
+    rise_taken = 1'b0;
+    selftest_state = SELFTEST_IDLE;
+    selftest_start = 0;
+    selftest_stop = -1;
+    selftest_return = -1;
+    return_from = 0;
+    done_edge = -1;
+    selftest_complete = 1'b0;
+    selftest_undefined = 1'b0;
+    output_abandon_pending = 1'b0;
+    fail_undefined = 1'b0;
+    fail_kept = 12'h000;
+    scan_probe = 1'b0;
+    figure_printed = 1'b0;
+    window_wanted = 1'b0;
+    selftest_runs = 0;
+    selftest_complete_runs = 0;
+    selftest_ignored = 0;
+    hold_frame = -1;
+    hold_beat = 0;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     clk = 1'b0;
     fork
@@ -1577,20 +2303,33 @@ module chebec_nlm_tb;
     join_none
 
     start_bench();
-    case (test_name)
-      "workload": run_throughput(1'b1);
-      "spatial": run_throughput(1'b0);
-      "idle": run_idle();
-      "latency": run_latency();
-      "sizes": run_sizes();
-      "config": run_configuration();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
-      "framing": run_framing();
-      "previous": run_previous();
-      "pacing": run_pacing();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[index]) begin
+      if (index > 0) begin
+        next_test(index);
+      end
+      case (test_list[index])
+        "workload": run_throughput(1'b1);
+        "spatial": run_throughput(1'b0);
+        "idle": run_idle();
+        "latency": run_latency();
+        "sizes": run_sizes();
+        "config": run_configuration();
+        "backpressure": run_backpressure();
+        "reset": run_reset();
+        "framing": run_framing();
+        "previous": run_previous();
+        "pacing": run_pacing();
+        "selftest": run_selftest();
+        "selftest_stall": run_selftest_stall();
+        "selftest_abort": run_selftest_abort();
+        "full_frame": run_full_frame();
+        default: fail($sformatf("unknown test %s", test_list[index]));
+      endcase
+    end
+    if (selftest_runs > 0 || selftest_ignored > 0) begin
+      $display("%0d self-test runs taken, %0d of them complete, %0d rises not taken", selftest_runs,
+               selftest_complete_runs, selftest_ignored);
+    end
     finish_test();
   end
 

@@ -6,6 +6,8 @@ module chebec_nlm_scan_tb;
   localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 4096;
   localparam int EXTRA_BITS = 64;
+  localparam int MACROS = 12;
+  localparam int CAPTURES = 4;
 
   logic clk;
   logic rst_n;
@@ -19,6 +21,8 @@ module chebec_nlm_scan_tb;
   logic m_out_tuser;
   logic s_cur_tready;
   logic s_prv_tready;
+  logic mbist_done;
+  logic [11:0] mbist_fail;
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -28,6 +32,7 @@ module chebec_nlm_scan_tb;
   int first_wrong [CHAINS];
   int longest;
   int total_wrong;
+  longint test_mode_edges;
   logic [31:0] random_state;
 
   chebec_nlm dut (
@@ -51,7 +56,10 @@ module chebec_nlm_scan_tb;
     .m_out_tvalid(m_out_tvalid),
     .m_out_tready(1'b1),
     .m_out_tlast(m_out_tlast),
-    .m_out_tuser(m_out_tuser)
+    .m_out_tuser(m_out_tuser),
+    .mbist_start(1'b0),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   initial begin
@@ -119,6 +127,27 @@ module chebec_nlm_scan_tb;
       end
     end
 
+    // capture with test_mode high after loading ones, then random states; the test port of every macro stays at rest
+    for (int capture = 0; capture < CAPTURES; capture++) begin
+      for (int edge_index = 0; edge_index < longest; edge_index++) begin
+        @(negedge clk);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          random_state = random_state ^ (random_state << 13);
+          random_state = random_state ^ (random_state >> 17);
+          random_state = random_state ^ (random_state << 5);
+          scan_in[chain] = capture == 0 ? 1'b1 : random_state[0];
+        end
+      end
+      @(negedge clk);
+      scan_en = 1'b0;
+      @(negedge clk);
+      scan_en = 1'b1;
+    end
+    repeat (longest) @(negedge clk);
+    test_mode_edges = nlm_mbist_monitor_pkg::test_mode_edges;
+    $display("%0d captures, %0d macros monitored, %0d macro edges in test mode, %0d monitor errors", CAPTURES,
+             nlm_mbist_monitor_pkg::monitors, test_mode_edges, nlm_mbist_monitor_pkg::errors);
+
     total_wrong = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d wrong, first wrong bit %0d", chain, length[chain],
@@ -128,7 +157,8 @@ module chebec_nlm_scan_tb;
         total_wrong++;
       end
     end
-    if (total_wrong == 0) begin
+    if (total_wrong == 0 && nlm_mbist_monitor_pkg::monitors == MACROS && nlm_mbist_monitor_pkg::errors == 0 &&
+        test_mode_edges >= longint'(MACROS) * (CAPTURES + 1) * longest) begin
       $display("SCAN SHIFT PASS");
     end else begin
       $error("SCAN SHIFT FAIL");
