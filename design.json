@@ -50,7 +50,7 @@
   "model": "model/nlm_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bist/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
