@@ -298,6 +298,10 @@ findings below are faults of the interface text, and each was fixed in
      - Both are described as ignored by the block.
      - ``framing`` (random ``tlast`` on both inputs)
 
+The Releases section of the interface named in U3 is now in
+:doc:`releases` (Release 1.2, Interface), and the rule of one packet per
+frame stands in the interface's Output section.
+
 The reviewer could not judge from these documents whether a metal-only
 change without a new state bit can still tell the end of the last row of a
 frame that drains during the overlap with the next one. The change takes the
@@ -308,12 +312,12 @@ back to back through the overlap.
 Release 1.3 timing plan of the 180 MHz grade
 --------------------------------------------
 
-The timing plan of the 180 MHz grade (see the grade's section of
-:doc:`specification`) changes the clocking of the block, so it was reviewed
-by one reviewer who was given the requirements, the specification and the
-grade's targets alone, and who worked each class of path through at the slow
-and fast corners in the functional and shift modes. The figures of the
-failing cases are the plan's, taken on the 1.1 layout timed at 5.555 ns
+The timing plan of the 180 MHz grade (see the grade's section under Release
+1.3 in :doc:`releases`) changes the clocking of the block, so it was
+reviewed by one reviewer who was given the requirements, the specification
+and the grade's targets alone, and who worked each class of path through at
+the slow and fast corners in the functional and shift modes. The figures of
+the failing cases are the plan's, taken on the 1.1 layout timed at 5.555 ns
 (record r34). The fixes were taken into the grade's flow and plan, and the
 runs named below show them on the grade's layout.
 
@@ -338,6 +342,7 @@ runs named below show them on the grade's layout.
        later clock for its own capture bank, up to three buffers behind the
        bank's clock gate, only while the paths out of the bank keep 0.5 ns.
        ``make grade-paths`` prints the read and the inputs of every macro.
+       (The target is in release 1.3's commit f5d3b0c.)
      - r37: reads +0.137 to +0.430 ns, inputs +0.772 to +1.335 ns at the slow
        corner; hold into the macros +0.254 ns and out of them +1.329 ns at
        the fast corner
@@ -386,7 +391,8 @@ runs named below show them on the grade's layout.
      - moderate
      - The grade's cells, utilization and power are recorded against 1.2's
        and judged against the grade's limits.
-     - r37 and the README's table of the grade
+     - r37 and the README's table of the grade (now in :doc:`releases`,
+       Release 1.3)
    * - G7
      - A new implementation changes the antenna figures of the abstract's
        pins, so the LEF cannot equal 1.1's byte for byte.
@@ -394,7 +400,8 @@ runs named below show them on the grade's layout.
      - ``make grade-lef`` requires every line but the antenna figures to equal
        1.1's (outline, pins, layers, shapes, obstructions) and lists the
        antenna figures that differ, pin by pin. 1.2's abstract equals 1.1's.
-     - ``make grade-lef`` in the release run of 1.3
+     - ``make grade-lef`` in the release run of 1.3 (the target is in
+       release 1.3's commit f5d3b0c)
 
 The reviewer could not check the SRAM's minimum cycle time and pulse widths
 at 5.555 ns from these documents. The macro's data sheet (Timing
@@ -418,7 +425,8 @@ the specification was written. The second reading, of the specification
 and the interface against the requirements and the macro's views, found B6
 to B12, and both documents were changed for each. The bench runs named
 below are runs of 2.0's testbench, and the fault runs are runs of the
-project's own self-test bench (``make bist-faults``).
+project's own self-test bench (``make bist-faults`` at release 2.0's commit
+d29daea, now ``make faults``).
 
 .. list-table::
    :header-rows: 1

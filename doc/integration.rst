@@ -5,13 +5,11 @@ Chebec-NLM integration
 frame-store DMA with its stream pins on the west edge, where the stream
 interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
-:doc:`interface`. The figures below come from the layout of release 1.1 (commit
-b3efa82), built from a clean checkout and checked in run r27, and equal on
-the same layout in the whole sign-off runs r29 (the kit's full rule deck)
-and r30 (release bars, SIGNOFF PASS); the README lists every target with its
-figure, beside those of release 1.0 (commit eb9d65d). Release 1.2 is 1.1 with
-a metal-only change (see Release 1.2 under Spare cells), and every figure
-here holds for it unless that section says otherwise.
+:doc:`interface`. The figures below come from the layout of release 2.0,
+built in run r40 and signed off in the release run r41, which this
+repository builds byte for byte. A figure that was measured only on the
+layout of release 1.1 names its run (r27). The README lists every target
+with its figure, and :doc:`releases` gives the figures of every release.
 
 Views
 -----
@@ -93,7 +91,9 @@ south in the order current frame in, filtered frame out, previous frame in.
 Within each group they follow the order of the frame-store DMA, which is
 frozen with the RTL. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in`` and ``scan_out`` are on the south edge on Metal2 or Metal4, west
-of the south SRAM strip. The LEF gives the layer and position of every pin,
+of the south SRAM strip. The self-test's ``mbist_start``, ``mbist_done`` and
+``mbist_fail[11:0]`` are on Metal4 on the south edge, east of these pins at
+the same pitch. The LEF gives the layer and position of every pin,
 and the pin table (``chebec_nlm_pins.csv``) lists them with their centers.
 
 The block routes its signals on Metal1 to Metal5 and its power grid on Metal5
@@ -113,9 +113,11 @@ grid must connect to every strap from TopMetal2, which the block leaves
 entirely to the chip.
 
 The static IR drop inside the block, computed by sign-off with ideal supplies
-at the TopMetal1 pins and the workload's power, is 0.106% on VDD and 0.126% on VSS (run r27). Of the
-3% that the specification allows each rail, that leaves the rest to the
-chip's grid from its pads or bumps down to the block's straps.
+at the TopMetal1 pins and the workload's power, is 0.114% on VDD and 0.114%
+on VSS (run r41). A self-test run, in which every macro is accessed in every
+cycle, gives 0.117% on VDD and 0.123% on VSS (run r41). Of the 3% that the
+specification allows each rail, that leaves the rest to the chip's grid from
+its pads or bumps down to the block's straps.
 
 Clock and reset
 ---------------
@@ -129,26 +131,27 @@ clock that the chip delivers to the pin.
 
 The clock pin is on the south edge, and the block's own tree reaches its
 registers after the insertion delay below, measured from the pin on the
-routed block (``make clock-report``, nominal arrivals, run r27). The SRAM
+routed block (``make clock-report``, nominal arrivals, run r40). The SRAM
 clocks are deliberately earlier than the registers, because the SRAM read
-path needs the lead.
+path needs the lead. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are on one
+net and arrive together.
 
 =======================  ========================  ==========================
 Corner                   Registers, min to max     SRAM clock pins
                          (mean)
 =======================  ========================  ==========================
-slow (1.08 V, 125 C)     2.420 to 2.669 ns         1.635 to 1.901 ns
-                         (2.559 ns)
-fast (1.32 V, -40 C)     1.006 to 1.158 ns         0.722 to 0.881 ns
-                         (1.092 ns)
-typical (1.20 V, 25 C)   mean 1.626 ns (sign-off)                 not measured
+slow (1.08 V, 125 C)     2.242 to 2.546 ns         1.673 to 1.927 ns
+                         (2.437 ns)
+fast (1.32 V, -40 C)     0.959 to 1.139 ns         0.754 to 0.879 ns
+                         (1.062 ns)
+typical (1.20 V, 25 C)   not measured              not measured
 =======================  ========================  ==========================
 
 The port budgets count from the mean arrival at the registers, and the
 Liberty views carry the delay from the pin. The chip's tree must therefore
 clock the registers that talk to the block about the block's mean insertion
 delay later than the block's ``clk`` pin, or else budget the difference: a
-chip register clocked at the same time as the pin sees 2.56 ns less setup
+chip register clocked at the same time as the pin sees 2.44 ns less setup
 time on the block's inputs at the slow corner, and a register clocked at the
 block's mean arrival sees the budgets of Port timing.
 
@@ -182,7 +185,8 @@ The constraints drive every input with ``sg13g2_buf_4`` and load every output
 with 20 fF, so the drivers of the chip must be no weaker and its loads no
 larger. ``scan_en`` and ``test_mode`` are held at 0 in operation and are
 constant in the ``func`` mode. The scan ports are timed in the ``shift``
-mode, whose SDC holds their budgets.
+mode, whose SDC holds their budgets. The budgets of the self-test's ports
+are given under Memory self-test.
 
 The display path can rely on the latency bound in the specification
 (Throughput and latency). The frame-store DMA must follow the rules of the
@@ -192,8 +196,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. They are stitched after placement into
-eight chains from ``scan_in[i]`` to ``scan_out[i]``, each 2,113 flip-flops
-long in the release layout (16,904 in all), and each chain shifts its
+eight chains from ``scan_in[i]`` to ``scan_out[i]``, each 2,133 or 2,134
+flip-flops long (17,068 in all, run r40), and each chain shifts its
 data out uninverted. Shift runs
 at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` high, and the
 constraints of the ``shift`` mode give the tester's pads and the chip's
@@ -205,10 +209,10 @@ flip-flop is clocked during shift. Capture uses the same controls with
 ``scan_en`` low.
 
 The SRAMs are not in any chain. They are held disabled while ``scan_en`` is
-high. In releases 1.1 to 1.3 their BIST inputs are tied inactive, so the
-block gives no test access to the memories. Release 2.0 tests them with its
-own self-test (see Memory self-test). ``scan_out`` is tied low in the RTL and
-is driven by the chains only in the handed-over netlist.
+high, and their test ports are held off while ``test_mode`` is high. The
+block tests them with its own self-test (see Memory self-test). ``scan_out``
+is tied low in the RTL and is driven by the chains only in the handed-over
+netlist.
 
 Spare cells
 -----------
@@ -263,6 +267,8 @@ the line buffers' paths to and from the macros have no slack for a cell
 pushed aside. A fix in a line buffer uses the spares at the strip's edge,
 up to about 620 um away.
 
+The rules give these groups on the layout of release 1.1:
+
 ===================================  ======  =====================
 Rule                                 Groups  Spares and ties
 ===================================  ======  =====================
@@ -273,8 +279,9 @@ coverage                                 95  950 and 950
 all                                     155  1,550 and 1,550
 ===================================  ======  =====================
 
-The groups take 35,716 um2, 0.74% of the core, which brings the routed
-utilization from 67.27% to 68.01% (run r27).
+There the groups take 35,716 um2, 0.74% of the core,
+which brings the routed utilization from 67.27% to 68.01% (run r27). The
+routed utilization of release 2.0 with the spares is 68.09% (run r41).
 
 The groups are made at the end of the global placement stage, after the
 scan chains are stitched (``flow/spares.tcl``). Each group is fixed on legal
@@ -331,102 +338,11 @@ database as follows.
    A name is in no mask, and the spare counts and checks then treat the
    cell as the function's.
 
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 is release 1.1 with one metal-only change, ``frame_tlast``:
-``m_out_tlast`` is set on the last beat of each frame instead of the last
-beat of every row (see :doc:`interface`, Releases). ``make eco-final``
-builds it from the routed 1.1 database into ``build/chebec_nlm_frame_tlast``
-with ``flow/frame_tlast.tcl``, and ``make eco-signoff`` checks it (SIGNOFF
-PASS with the release bars in run r33). The change
-uses two spares near the sequencer's issue register
-``u_sequencer.first_issue[0]`` at (165.1, 1247.4) um:
-
-=====================  ======================================  ================  ===================================
-Spare                  New name                                Place (um)        Function
-=====================  ======================================  ================  ===================================
-``spare_nor2_1512``    ``u_sequencer.frame_end_select_nor``    (153.1, 1255.0)   selects issued cycles that are
-                                                                                 early and in the last row
-``spare_mux2_1515``    ``u_sequencer.frame_end_flag_mux``      (157.9, 1251.2)   passes the row-end flag to the
-                                                                                 register when selected, else 0
-=====================  ======================================  ================  ===================================
-
-The mux's ``A0`` stays on its tie, and the nor's tie ``spare_tie_1512`` now
-drives nothing. Seven nets were routed again and no other: the two new nets
-``u_sequencer.frame_end_select`` and ``u_sequencer.frame_end_flag``, the nets
-``_003105_`` and ``_030324_`` that gain a spare input, the old flag net
-``_021530_``, which now ends at the mux instead of the register, and the tie
-nets ``spare_tie_1512_net`` and ``spare_tie_1515_net``. No cell was added,
-removed, moved or resized, and the fill is unchanged.
-
-An integrator who holds the views of 1.1 replaces these:
-
-==============================  ======================================================
-View                            Change in 1.2
-==============================  ======================================================
-``chebec_nlm.gds``              new wiring of the seven nets on Metal1 to Metal5
-``chebec_nlm.v``,               the two spares under their new names and connections,
-``chebec_nlm_lvs.v``            and the two new nets
-``chebec_nlm.<corner>.spef``    the seven nets and their neighbours' coupling
-``chebec_nlm_<corner>.lib``     arc values move by at most 0.32 ps; the same arcs
-==============================  ======================================================
-
-The LEF, the pin table and both SDC files are the same as those of 1.1, byte
-for byte (run r31), so the chip's floorplan, pins and constraints stay.
-
-The 180 MHz grade
------------------
-
-Release 1.3 adds ``chebec_nlm_180``, a grade of the block for a core clock of
-180 MHz at the slow corner (5.555 ns), with the function of release 1.2. It
-is a new implementation on all layers in the same outline, with the same
-ports, pin shapes, pin positions and pin order. ``make grade-final`` builds
-it into ``build/chebec_nlm_180`` and ``make grade-checks`` builds and checks
-its views in ``build/chebec_nlm_180/views``, under the same file names as the
-160 MHz block's.
-
-An integrator who holds the views of 1.2 and moves to the faster grade
-replaces these:
-
-==============================  ======================================================
-View                            Change in the grade
-==============================  ======================================================
-``chebec_nlm.gds``              every layer
-``chebec_nlm.v``,               a new netlist of the same ports
-``chebec_nlm_lvs.v``
-``chebec_nlm.<corner>.spef``    new parasitics
-``chebec_nlm_<corner>.lib``     new arc values, the same arcs and pins
-``chebec_nlm_func.sdc``         the clock at 5.555 ns and the bound on ``rst_n`` at
-                                2.75 ns; everything else as the block's
-``chebec_nlm.lef``              the same outline, pins, shapes, layers and
-                                obstructions; the pins' antenna figures differ
-==============================  ======================================================
-
-These stay: the floorplan slot and the pins (``chebec_nlm_pins.csv`` is the
-same file), the supply connection on TopMetal1, the port budgets of Port
-timing in nanoseconds, the shift mode and its constraints
-(``chebec_nlm_shift.sdc`` is the same file), the scan pins and eight chains of
-2,113 flip-flops, the reset and its synchronizer, and the interface of
-release 1.2. The grade's clock tree arrives at its registers at a mean of
-2.10 ns at the slow corner and 0.94 ns at the fast corner (run r37), against
-2.56 and 1.09 ns for 1.2, so the chip registers that talk to the grade are
-clocked that much later than its ``clk`` pin, as Clock and reset describes,
-or the difference is budgeted. The macros''
-capture banks in the north strip take a later clock (two or three buffers
-after each bank's gate), so the block's registers spread from 1.96 to
-2.43 ns at the slow corner. The spare cells are placed by the same rules as
-in 1.1, under the same names, at the grade's own positions.
-
-The grade's power at 180 MHz, from the same check with the bench run at
-5.555 ns, is 157.76 mW for the workload, 6.92 mW idle (4.4%) and 86.24 mW
-spatial-only (54.7%), with 10.68 mW more in the SRAM macros (run r37).
-
 Memory self-test
 ----------------
 
-Release 2.0 tests the twelve macros with a built-in self-test that a chip
-test controller starts and reads through three pins on the south edge. The
+The block tests its twelve macros with a built-in self-test that a chip
+test controller starts and reads through three ports on the south edge. The
 ports, the sequence and the cycle counts are given in :doc:`interface`
 (Memory self-test). A tester runs it in the functional mode at the core
 clock, after the block has been reset:
@@ -453,33 +369,6 @@ throughout. A reset during a run ends it. Each pin is registered beside the
 pin, and the pins take 3.1 ns of the period in the ``func`` mode and 10 ns
 in ``shift``, as the current-frame port and the scan ports do.
 
-An integrator who holds the views of 1.2 and moves to 2.0 replaces every
-view, since 2.0 is a new implementation in the same outline:
-
-==============================  ======================================================
-View                            Change in 2.0
-==============================  ======================================================
-``chebec_nlm.gds``              every layer
-``chebec_nlm.lef``              the same outline and 1.x pins, with their names,
-                                layers, shapes and positions; 14 new pins
-                                (``mbist_start``, ``mbist_done``,
-                                ``mbist_fail[11:0]``) on Metal4 at the south edge,
-                                east of the 1.x south pins at the same pitch; the
-                                pins' antenna figures differ
-``chebec_nlm_<corner>.lib``     the new pins with their arcs; new arc values
-``chebec_nlm.v``,               a new netlist with the new ports
-``chebec_nlm_lvs.v``
-``chebec_nlm.<corner>.spef``    new parasitics
-``chebec_nlm_func.sdc``,        the block's constraints and the ``mbist_*`` port
-``chebec_nlm_shift.sdc``        budgets; a bound on the macros' ``A_BIST_EN`` pins
-``chebec_nlm_pins.csv``         the 14 new pins added
-==============================  ======================================================
-
-The supply connection on TopMetal1, the port budgets of the 1.x ports, the
-scan pins, the reset and its synchronizer, and the interface of release 1.2
-stay. The scan chains are 2,133 and 2,134 flip-flops long, 17,068 in all.
-The 180 MHz grade stays at release 1.3 and has no self-test.
-
 Frame-store DMA
 ---------------
 
@@ -492,7 +381,7 @@ Power
 -----
 
 Three figures are handed over, from the project's own check (``make power``)
-on the routed netlist of the release layout: standard cells only, clock tree
+on the routed netlist of release 2.0's layout (run r40): standard cells only, clock tree
 included, SRAM macros and spare cells left out, typical corner (1.20 V, 25 C), parasitics of
 the typical RC corner, and activity from the simulator's gate-level run of
 each bench test from a defined start (64x48 frames at 160 MHz).
@@ -500,16 +389,21 @@ each bench test from a defined start (64x48 frames at 160 MHz).
 =========================  ==========  ==============
 Run                        Power       Share of full
 =========================  ==========  ==============
-workload (temporal)        142.27 mW        100%
-idle, clock running        6.63 mW          4.7%
-spatial-only               77.15 mW         54.2%
+workload (temporal)        142.99 mW        100%
+idle, clock running        7.21 mW          5.0%
+spatial-only               78.14 mW         54.6%
 =========================  ==========  ==============
 
-The same runs put 9.49 mW (workload), 0.99 mW (idle) and 5.24 mW
-(spatial-only) into the twelve SRAM macros, from their Liberty. The sign-off
-command's own figure for the workload, 178.8 mW (run r27), counts the
-macros too and takes its activity from its own run of the bench. Its timer
+The workload run puts 9.49 mW into the twelve SRAM macros, from their
+Liberty. On the layout of release 1.1 the idle and spatial-only runs put
+0.99 mW and 5.24 mW into them (run r30). The sign-off command's own figure
+for the workload, 179.68 mW (run r41), counts the macros too and takes its activity from its own run of the bench. Its timer
 prices each clock toggle of a flip-flop with the Liberty's unconditional
 table on top of the conditional ones, which the project's check and the
 kit's tables do not, and that is most of the difference (record r21).
 Neither figure includes glitch power.
+
+A self-test run takes 103.99 mW, 76.84 mW of it in the macros and
+27.15 mW in the standard cells, from the sign-off command's power check with
+the bench's self-test run as the workload (``make power-selftest``, run
+r41).

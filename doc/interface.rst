@@ -16,8 +16,8 @@ Ports
 =================  =========  =====  =====  ============  =====================================================
 Port               Direction  Width  Edge   Registered    Function
 =================  =========  =====  =====  ============  =====================================================
-``clk``            in         1      south  clock         core clock, 160 MHz in operation (180 MHz in the
-                                                           ``chebec_nlm_180`` grade), 25 MHz in scan shift
+``clk``            in         1      south  clock         core clock, 160 MHz in operation, 25 MHz in scan
+                                                           shift
 ``rst_n``          in         1      south  synchronizer  asynchronous reset, active low
 ``test_mode``      in         1      south  no            scan test, bypasses the reset synchronizer, 0 in operation
 ``scan_en``        in         1      south  no            scan shift enable, 0 in operation
@@ -38,10 +38,9 @@ Port               Direction  Width  Edge   Registered    Function
 ``m_out_tready``   in         1      west   no            output beat can be accepted
 ``m_out_tlast``    out        1      west   yes           last beat of a frame
 ``m_out_tuser``    out        1      west   yes           first beat of a frame
-``mbist_start``    in         1      south  yes           memory self-test start and hold (release 2.0)
-``mbist_done``     out        1      south  yes           memory self-test finished (release 2.0)
+``mbist_start``    in         1      south  yes           memory self-test start and hold
+``mbist_done``     out        1      south  yes           memory self-test finished
 ``mbist_fail``     out        12     south  yes           memory self-test result, one bit per macro
-                                                           (release 2.0)
 =================  =========  =====  =====  ============  =====================================================
 
 A registered input drives one flip-flop with no logic in between, and a
@@ -169,11 +168,15 @@ The output carries exactly ``W * H`` pixels of each frame in raster order,
 and on no other beat, and ``m_out_tlast`` is set on the last beat of a frame
 (beat ``W/4 - 1`` of row ``H - 1``) and on no other beat. A frame of ``W`` by
 ``H`` pixels is therefore one packet of ``W * H / 4`` beats that starts with
-``m_out_tuser`` and ends with ``m_out_tlast``. A frame of 8 by 4 pixels is 8
-beats long, with ``m_out_tuser`` on beat 0 and ``m_out_tlast`` on beat 7, so
-no legal frame has both flags on one beat. Frames leave in the order in which their start-of-frame beats were
+``m_out_tuser`` and ends with ``m_out_tlast``, up to 65,536 beats (524,288
+bytes) at 512 by 512. No output beat marks the end of a row, so a sink that
+needs rows counts ``W/4`` beats for each, with ``W`` known from outside the
+stream. A frame of 8 by 4 pixels is 8 beats long, with ``m_out_tuser`` on
+beat 0 and ``m_out_tlast`` on beat 7, so no legal frame has both flags on one
+beat. Frames leave in the order in which their start-of-frame beats were
 accepted. Except after a reset, the first beat of a frame follows the last
-beat of the frame before it. Configuration beats are not passed to the output.
+beat of the frame before it. Configuration beats are not passed to the
+output.
 
 The output of a frame depends only on the contents of the two input streams
 and the settings of the frame, never on the timing of the beats on any port.
@@ -305,11 +308,10 @@ sources restart their streams from a start of frame.
 Memory self-test
 ----------------
 
-Release 2.0 adds a built-in self-test of the twelve line-buffer SRAMs. A
-chip test controller starts it on ``mbist_start`` and reads the result on
+The block has a built-in self-test of the twelve line-buffer SRAMs. A chip
+test controller starts it on ``mbist_start`` and reads the result on
 ``mbist_done`` and ``mbist_fail``. The self-test runs in operation, with
-``test_mode`` and ``scan_en`` low, at the core clock. Releases 1.1 to 1.3
-have none of these ports.
+``test_mode`` and ``scan_en`` low, at the core clock.
 
 A run takes these steps:
 
@@ -405,20 +407,5 @@ data sheet's rule of no access in the cycle before an ``A_BIST_EN`` change
 does not apply to a reset. ``A_BIST_EN`` and ``A_BIST_MEN`` of every macro
 are low while ``test_mode`` is high, so scan shift and capture never reach
 the test port. The functional port's ``A_MEN`` follows the scan-loaded
-registers in capture, as in release 1.2. ``test_mode`` or ``scan_en`` rising during a run is
+registers in capture. ``test_mode`` or ``scan_en`` rising during a run is
 outside the specification, and the result of such a run is not defined.
-
-Releases
---------
-
-Release 1.2 changes one thing at the ports. Release 1.1 set ``m_out_tlast``
-on the last beat of every row, so a DMA that ends a packet at ``tlast``
-ended it after the first row of each frame. Release 1.2 sets it on the last
-beat of each frame alone. Data, ``m_out_tuser``, order, throughput, latency,
-back-pressure, the configuration rules, reset and the ignored input ``tlast``
-are as in release 1.1.
-
-A sink built for release 1.1 must take each frame as one packet of
-``W * H / 4`` beats, up to 65,536 beats (524,288 bytes) at 512 by 512. It
-must count rows of ``W/4`` beats itself, with ``W`` known from outside the
-stream, because no output beat marks the end of a row.
