@@ -445,3 +445,37 @@ overflowing gcell edges. Area is the die.
      - 0 markers, 862 rules
      - 4.912
      - :doc:`r44_frame_tlast_extra_rules`
+   * - r45
+     - 8d99ded, four work trees at the release commits, three threads each
+     - releases 1.1, 1.2, 1.3 (1.2 and the grade) and 2.0 built by their own make (``make release-layouts``): every
+       final DEF as released
+     - as released
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r45_release_layouts`
+   * - r46
+     - b29e080, main's one design, four threads
+     - ``make final``: release 2.0's final DEF byte for byte
+     - 125,461
+     - +0.423
+     - 0
+     - +0.103
+     - 74 / 71 (as r40)
+     - not run
+     - 4.912
+     - :doc:`r46_final_as_2_0`
+   * - r47
+     - 4b23f93, r46's layout
+     - ``--record`` of the recorded figures: 15 passed, 18 rows equal to 2.0's
+     - 125,449 (sign-off's count)
+     - +0.423
+     - 0
+     - +0.103
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r47_record`
