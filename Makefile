@@ -473,11 +473,11 @@ layout-as-2.0: $(FINAL_DEF)
 	else echo "$(FINAL_DEF): sha256 $$found, release 2.0's is $(RELEASE_2_0_DEF)"; exit 1; fi
 .PHONY: layout-as-2.0
 
-# the whole sign-off: release 2.0 built from its commit, whose final DEF the frozen check starts from, and every layout
-# stage of this design to GDS; then the comparison of the two layouts, equivalence, the own checks and views, and the
+# the whole sign-off: release 2.0 built from its commit, whose abstract the frozen check keeps, and every layout stage
+# of this design to GDS; then the comparison of the two layouts, equivalence, the own checks and views, and the
 # sign-off command; make -j 2 builds the two layouts side by side
-SIGNOFF_STEPS := layout-as-2.0 equiv clock-report route-check checks clock-pins quiet-sim views path-classes faults \
-  full-frame power-selftest
+SIGNOFF_STEPS := layout-as-2.0 frozen-start equiv clock-report route-check checks clock-pins quiet-sim views \
+  path-classes faults full-frame power-selftest
 signoff: $(FINAL_DEF) release-2.0
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
