@@ -146,10 +146,10 @@ window already registers each lane's candidate patch, its code and the
 reference patch once per issued cycle, so the lanes read those registers
 directly in their difference stage.
 
-That change was reviewed on its own by one reviewer who had no part in it and
-was given the requirements and the specification as documents, with the RTL
-and the routed block of run r07 (its netlist, DEF, parasitics and sign-off
-reports) as the object under review. The reviewer worked the fan-out of the
+That change was reviewed on its own, apart from its design, from the
+requirements and the specification as documents, with the RTL and the
+routed block of run r07 (its netlist, DEF, parasitics and sign-off reports)
+as the object under review. The review worked the fan-out of the
 reference patch and candidate registers to the ten lanes, operand isolation in
 the lanes, lanes 5 to 9 in spatial-only frames, and timing and power at the
 nearest and farthest lanes, and reported only faults that a simulation or a
@@ -226,7 +226,7 @@ report line showed. T1 to T5 are its findings.
        to the measured 39 cycles.
      - ``latency``
 
-The figures of T1 to T3 were taken by the reviewer on the layout of run r07.
+The figures of T1 to T3 were taken on the layout of run r07.
 
 Release 1.2 interface change
 ----------------------------
@@ -302,7 +302,7 @@ The Releases section of the interface named in U3 is now in
 :doc:`releases` (Release 1.2, Interface), and the rule of one packet per
 frame stands in the interface's Output section.
 
-The reviewer could not judge from these documents whether a metal-only
+The review could not judge from these documents whether a metal-only
 change without a new state bit can still tell the end of the last row of a
 frame that drains during the overlap with the next one. The change takes the
 flag from the sequencer's early stream, which counts the rows of each frame
@@ -314,8 +314,8 @@ Release 1.3 timing plan of the 180 MHz grade
 
 The timing plan of the 180 MHz grade (see the grade's section under Release
 1.3 in :doc:`releases`) changes the clocking of the block, so it was
-reviewed by one reviewer who was given the requirements, the specification
-and the grade's targets alone, and who worked each class of path through at
+reviewed on its own from the requirements, the specification and the
+grade's targets alone, working each class of path through at
 the slow and fast corners in the functional and shift modes. The figures of
 the failing cases are the plan's, taken on the 1.1 layout timed at 5.555 ns
 (record r34). The fixes were taken into the grade's flow and plan, and the
@@ -403,7 +403,7 @@ runs named below show them on the grade's layout.
      - ``make grade-lef`` in the release run of 1.3 (the target is in
        release 1.3's commit f5d3b0c)
 
-The reviewer could not check the SRAM's minimum cycle time and pulse widths
+The review could not check the SRAM's minimum cycle time and pulse widths
 at 5.555 ns from these documents. The macro's data sheet (Timing
 Characteristics) gives a clock-to-data-out of 5.32 ns at the slow corner and
 a one-cycle access, and no minimum cycle time. The macro's slow Liberty view gives

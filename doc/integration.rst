@@ -90,13 +90,13 @@ its size). The stream pins are on the west edge on Metal3, from north to
 south in the order current frame in, filtered frame out, previous frame in.
 Within each group they follow the order of the frame-store DMA, which is
 frozen with the RTL. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-``scan_in`` and ``scan_out`` are on the south edge on Metal2 or Metal4, west
+``scan_in`` and ``scan_out`` are on the south edge on Metal4, west
 of the south SRAM strip. The self-test's ``mbist_start``, ``mbist_done`` and
 ``mbist_fail[11:0]`` are on Metal4 on the south edge, east of these pins at
 the same pitch. The LEF gives the layer and position of every pin,
 and the pin table (``chebec_nlm_pins.csv``) lists them with their centers.
 
-The block routes its signals on Metal1 to Metal5 and its power grid on Metal5
+The block routes its signals on Metal2 to Metal5 and its power grid on Metal5
 and TopMetal1. TopMetal2 is reserved for the chip, and the block draws nothing
 on it.
 
@@ -289,7 +289,7 @@ sites, so the legalizer places the function's cells around it and no later
 repair or tree step can move it. The gates, the tie cells and the tie nets
 are ``dont_touch``. The flip-flops are not, because the tree builder stops
 on a ``dont_touch`` register, and their fixed place and ``dont_touch`` tie
-net keep them as they are instead. ``reports/spare_groups.txt`` lists every
+net keep them as they are instead. ``build/chebec_nlm/reports/spare_groups.txt`` lists every
 group with its rule and its lower left corner.
 
 Names

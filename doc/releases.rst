@@ -101,9 +101,12 @@ and built five configurations side by side. From 2.0.1 on:
   ``flow/settings.tcl`` holds 2.0's settings by stage.
 - ``signoff/chebec_nlm.toml`` is the one sign-off configuration, with 2.0's
   settings. Its ``[frozen]`` table keeps the ports, pins, pin order and
-  outline against release 2.0's final DEF, built from d29daea in
-  ``build/releases/2.0``, so that the hand-off abstract stays fixed for later
-  changes. ``signoff/chebec_nlm.limits.toml`` holds the specification's
+  outline of release 2.0, built from d29daea in ``build/releases/2.0``, so
+  that the hand-off abstract stays fixed for later changes. The sign-off
+  command takes no start that equals the final layout, and 2.0.1's final
+  DEF is 2.0's, so the check starts from 2.0's placed DEF. ``make
+  frozen-start`` checks that its die area, rows and pins are those of 2.0's
+  final DEF (241 pins, 865 rows). ``signoff/chebec_nlm.limits.toml`` holds the specification's
   limits with the ``mbist_*`` budgets (3.1 ns in ``func``, 10 ns in
   ``shift``), and ``signoff/chebec_nlm_selftest.toml`` measures power and IR
   drop on a self-test run. ``design.json`` is the one design description.
@@ -111,9 +114,13 @@ and built five configurations side by side. From 2.0.1 on:
 
 ``make signoff`` builds release 2.0 from d29daea in ``build/releases/2.0``
 and compares its final DEF with the released hash, builds this design to
-GDS and checks that its final DEF is 2.0's (``layout-as-2.0``), and then runs
-equivalence, the own checks, the views, the fault bench, the whole frame,
-the self-test's power and ``signoff run signoff/chebec_nlm.toml``.
+GDS and checks that its final DEF is 2.0's (``layout-as-2.0``) and that the
+frozen check's start holds 2.0's abstract (``frozen-start``). It then runs
+equivalence, the clock report, the routed design check, the own checks
+(reset, scan, gated flip-flops, TopMetal2, spares, power), the macros'
+clock pins, the previous-frame lanes' monitor, the views, the path classes,
+the fault bench, the whole frame, the self-test's power and ``signoff run
+signoff/chebec_nlm.toml``.
 
 ``flow/bist.tcl``, ``flow/frame_tlast.tcl``, ``flow/grade_180.tcl``,
 ``flow/select_copies.tcl``, ``flow/capture_skew.tcl``, ``constraints/bist``,
@@ -169,6 +176,7 @@ banks that the function reads through (:doc:`interface` and
 :doc:`design_review`). Releases 1.1 to 1.3 have none of these ports. Their
 macros' BIST inputs are tied inactive, so they give no test access to the
 memories. The 180 MHz grade stayed at release 1.3 without the self-test.
+Paths and targets in this section are those of d29daea.
 
 At d29daea ``rtl/`` was still 1.1's. 2.0's modules were in ``bist/rtl``, its
 bench was ``bist/bench.patch`` on release 1.2's, and its layout was built by
@@ -690,7 +698,9 @@ drives nothing. Seven nets were routed again and no other: the two new nets
 ``_003105_`` and ``_030324_`` that gain a spare input, the old flag net
 ``_021530_``, which now ends at the mux instead of the register, and the tie
 nets ``spare_tie_1512_net`` and ``spare_tie_1515_net``. No cell was added,
-removed, moved or resized, and the fill is unchanged.
+removed, moved or resized, and the fill is unchanged. The two spares had
+no stuck-at test of their own, and the tie of the used ``nor2`` drives
+nothing; both stay open for the layouts of 1.2 and 1.3.
 
 An integrator who held the views of 1.1 replaced these:
 
