@@ -7,7 +7,8 @@ interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
 :doc:`interface`. The figures below come from the layout of release 2.0,
 built in run r40 and signed off in the release run r41, which this
-repository builds byte for byte. A figure that was measured only on the
+repository builds byte for byte and signed off again as release 2.0.1 in
+the release run r48. A figure that was measured only on the
 layout of release 1.1 names its run (r27). The README lists every target
 with its figure, and :doc:`releases` gives the figures of every release.
 
@@ -75,7 +76,7 @@ directions and widths of the LEF, the three Liberty files and both netlists
 equal the ports of ``rtl/chebec_nlm.sv``, and the LEF's outline and pins
 equal the final DEF's. At each corner, the setup and hold slack of every port
 timed through the view equals that of the routed block timed on its SPEF
-within 10 ps. The only difference seen was up to 3.9 ps, from the linear
+within 10 ps. The largest difference was 3.6 ps (run r48), from the linear
 interpolation of the view's tables between their load points, so 10 ps leaves
 room for other loads of the same range. The check failed as it should on a
 LEF with one pin moved, on a Liberty without one pin, and on the slow view
@@ -381,7 +382,7 @@ Power
 -----
 
 Three figures are handed over, from the project's own check (``make power``)
-on the routed netlist of release 2.0's layout (run r40): standard cells only, clock tree
+on the routed netlist of release 2.0's layout (runs r40 and r48): standard cells only, clock tree
 included, SRAM macros and spare cells left out, typical corner (1.20 V, 25 C), parasitics of
 the typical RC corner, and activity from the simulator's gate-level run of
 each bench test from a defined start (64x48 frames at 160 MHz).
@@ -403,7 +404,7 @@ table on top of the conditional ones, which the project's check and the
 kit's tables do not, and that is most of the difference (record r21).
 Neither figure includes glitch power.
 
-A self-test run takes 103.99 mW, 76.84 mW of it in the macros and
-27.15 mW in the standard cells, from the sign-off command's power check with
-the bench's self-test run as the workload (``make power-selftest``, run
-r41).
+A self-test run takes 103.99 mW, 76.84 mW of it in the macros and the
+remaining 27.15 mW in the standard cells, from the sign-off command's power check with
+the bench's self-test run as the workload (``make power-selftest``, runs
+r41 and r48).

@@ -11,7 +11,7 @@ run.
 =======  ====================  ===============================  ===============================================
 Release  Commit                Release run                      Change
 =======  ====================  ===============================  ===============================================
-2.0.1    the commit of r48     r48                              release 2.0 as the repository's one design
+2.0.1    5549aa2               r48                              release 2.0 as the repository's one design
 2.0      d29daea               r41, extra DRC rules r42         memory self-test of the twelve SRAMs
 1.3      f5d3b0c               r38, again r43, the grade's      release 1.2 and its 180 MHz grade
                                 extra DRC rules r39
@@ -78,9 +78,16 @@ Release 2.0.1
 
 Release 2.0.1 makes release 2.0 the repository's one design, with the same
 function and the same layout. Its final DEF is release 2.0's byte for byte
-(run r46), and its release run is r48, from a clean checkout with
-``make signoff`` and ``SIGNOFF_FLAGS="--release"``. Its targets are release
-2.0's, and the README gives its results.
+(run r46). Release 2.0.1 is commit 5549aa2, signed off by the release run
+r48 from a clean checkout of it (``make -j 2 signoff THREADS=6
+SIGNOFF_JOBS=5 SIGNOFF_FLAGS="--release -v"``, 77 minutes): SIGNOFF PASS
+for ``chebec_nlm`` with 31 checks passed, every own check passing with
+2.0's figures, and the hand-off views built and checked (33 of 33). A first
+release run on 85d2015 failed one check, because the frozen check then
+started from 2.0's final DEF, which the sign-off command takes as no start
+while it equals the final layout. Its targets are release 2.0's, and the
+README gives its results. The commits after 5549aa2 change only
+documents and records.
 
 Until 2.0.1 the repository kept release 1.1's ``rtl/`` and ``tb/``, built
 2.0 from whole-file copies in ``bist/rtl`` and from patches
@@ -159,7 +166,8 @@ Run r45 built the four earlier releases from their commits
 (``make release-layouts``), r46 built this design's layout (``make final``)
 and compared its final DEF with release 2.0's hash, r47 wrote
 ``runs/signoff.csv`` for this layout with ``--record``, and r48 is the
-release run of 2.0.1.
+release run of 2.0.1. CI (``make ci``) ran on 5549aa2 from a clean checkout
+with an empty home in 1,419 s, beside r48's sign-off command.
 
 Release 2.0
 -----------

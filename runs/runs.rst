@@ -479,3 +479,15 @@ overflowing gcell edges. Area is the die.
      - n/a
      - 4.912
      - :doc:`r47_record`
+   * - r48
+     - 5549aa2, clean checkout, six threads
+     - release run of 2.0.1 (``make -j 2 signoff``, release bars): release 2.0 built from d29daea, main's final DEF
+       2.0's, SIGNOFF PASS chebec_nlm (31 passed); a first run on 85d2015 failed the frozen check's start
+     - 125,461
+     - +0.423
+     - 0
+     - +0.103 (both modes)
+     - 74 / 71 (as r40)
+     - 0 (main rules, 590)
+     - 4.912
+     - :doc:`r48_release_2_0_1`
