@@ -126,7 +126,8 @@ Clock and reset
 ``clk`` is the only clock. It runs at 160 MHz (6.25 ns) in operation and at
 25 MHz (40 ns) for scan shift, and the SDC names it ``clk`` in both modes.
 Every unit of the block has its own clock gate, so the clock can keep running
-while no frame is sent. The block was timed with a setup uncertainty of
+while no frame is sent. ``clk`` may stop between any two edges, and the block
+carries on at the next edge. The block was timed with a setup uncertainty of
 190 ps and a hold uncertainty of 50 ps, which must cover the jitter of the
 clock that the chip delivers to the pin.
 
@@ -374,7 +375,8 @@ Frame-store DMA
 ---------------
 
 The DMA that serves the previous-frame port must offer no previous frame for
-a spatial-only frame: ``s_prv_tready`` stays low through such a frame, and a
+a spatial-only frame: ``s_prv_tready`` stays low through such a frame while
+no temporal frame is queued, and a
 frame offered then is taken by the next temporal frame as its own previous
 frame. The full rules are in :doc:`interface` (Previous frame).
 

@@ -262,8 +262,9 @@ queue of the previous-frame port. It empties the line buffers logically,
 clears the output buffer and loads the defaults into the shadow register, so
 a configuration received before reset is lost. ``m_out_tdata``,
 ``m_out_tlast`` and ``m_out_tuser`` carry no meaning while ``m_out_tvalid``
-is low, but reset clears them, so that no control output is unknown after
-reset. ``scan_out`` is also known after reset in operation, because each
+is low. Reset clears ``m_out_tlast`` and ``m_out_tuser``, so that no control
+output is unknown after reset, and ``m_out_tdata`` keeps its value.
+``scan_out`` is also known after reset in operation, because each
 scan chain ends on a reset flip-flop.
 
 To count the release, number the rising edges of ``clk`` from edge 1, the
@@ -298,12 +299,16 @@ A beat is transferred only at an edge at which both ``tvalid`` and
 ``rst_n`` falls was either taken before the assertion or is still waiting
 after the release. A beat offered on ``m_out_*`` and not taken before the
 assertion is lost, even one with ``m_out_tlast`` set. A frame cut short by
-reset therefore has no beat with ``m_out_tlast``, so a sink that ends a packet
-at ``m_out_tlast`` must also end it before every beat with ``m_out_tuser`` set,
-and must discard a packet of fewer than ``W * H / 4`` beats. The sink of
-``m_out_*`` must accept ``m_out_tvalid`` falling without a transfer at reset,
-which AXI4-Stream allows only there. After a reset of the block alone, the
-sources restart their streams from a start of frame.
+reset therefore has no beat with ``m_out_tlast``, so a sink that ends a
+packet at ``m_out_tlast`` must also end it before every beat with
+``m_out_tuser`` set, and must discard a packet of fewer than ``W * H / 4``
+beats. The sink of ``m_out_*`` must accept ``m_out_tvalid`` falling without
+a transfer at reset, which AXI4-Stream allows only there. After a reset of
+the block alone, the sources restart their streams from a start of frame. A
+start-of-frame beat that is still offered then is the first beat of the
+restarted stream. On ``s_cur_*`` its frame takes the defaults after a reset
+and the kept configuration after a run, and on ``s_prv_*`` it starts the
+previous frame of the first temporal frame.
 
 Memory self-test
 ----------------
@@ -384,13 +389,16 @@ returns to operation at the first edge from ``F + 5`` on at which
 On ``m_out_*`` a run keeps the handshake rules. A beat that is offered at
 edge ``S + 1`` and not taken stays offered, with its ``m_out_tdata``,
 ``m_out_tlast`` and ``m_out_tuser`` unchanged, until it is taken, however
-long the run lasts. No other beat follows it. The
-frame in progress is cut short and ends without ``m_out_tlast``, unless the
-held beat carries it, exactly as after reset (see Reset). A beat transferred
-on ``s_cur_*`` or ``s_prv_*`` at edge ``S + 1`` or earlier belongs to the
-abandoned frames and is discarded. Beats offered later wait until the block
-returns to operation. After a run the sources restart their streams from a
-start of frame.
+long the run lasts. No other beat follows it. The frame in progress is cut
+short and ends without ``m_out_tlast``, unless the held beat carries it,
+exactly as after reset (see Reset). A beat transferred on ``s_cur_*`` or
+``s_prv_*`` at edge ``S + 1`` or earlier belongs to the abandoned frames and
+is discarded. Beats offered later wait until the block returns to operation.
+After a run the sources restart their streams from a start of frame. A
+start-of-frame beat that is still offered then is the first beat of the
+restarted stream. On ``s_cur_*`` its frame takes the defaults after a reset
+and the kept configuration after a run, and on ``s_prv_*`` it starts the
+previous frame of the first temporal frame.
 
 The configuration in force is kept. A frame that starts after a run without
 a configuration beat takes the settings of the last legal configuration beat
