@@ -375,7 +375,8 @@ returns to operation at the first edge from ``F + 1`` on at which
 ``m_out_tvalid`` is low before the edge. If that edge is ``E``, the
 registers of the block first load at ``E + 1``, ``s_cur_tready`` is high
 after ``E + 1``, and a beat offered on the current-frame port is accepted at
-``E + 2``. ``mbist_fail`` keeps the result.
+``E + 2``. A rise of ``mbist_start`` is taken again from edge ``E + 1`` on.
+``mbist_fail`` keeps the result.
 
 If ``F`` is ``S + 5128`` or earlier, the run is abandoned and
 ``mbist_done`` does not rise. Operations stop after edge ``F + 2`` (or after

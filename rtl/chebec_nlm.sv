@@ -31,6 +31,7 @@ module chebec_nlm
 
   logic reset_n;
   logic flush_reset_n;
+  logic flush_hold;
   logic hold_start;
   logic hold_end;
 
@@ -140,7 +141,8 @@ module chebec_nlm
     .test_mode(test_mode),
     .hold_start(hold_start),
     .hold_end(hold_end),
-    .flush_rst_n(flush_reset_n)
+    .flush_rst_n(flush_reset_n),
+    .flush_hold(flush_hold)
   );
 
   // stream front ends
@@ -152,6 +154,8 @@ module chebec_nlm
     .rst_n(reset_n),
     .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
+    .hold_start(hold_start),
+    .flush_hold(flush_hold),
     .s_tdata(s_cur_tdata),
     .s_tvalid(s_cur_tvalid),
     .s_tready(s_cur_tready),
@@ -181,6 +185,8 @@ module chebec_nlm
     .rst_n(reset_n),
     .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
+    .hold_start(hold_start),
+    .flush_hold(flush_hold),
     .s_tdata(s_prv_tdata),
     .s_tvalid(s_prv_tvalid),
     .s_tready(s_prv_tready),
@@ -258,6 +264,7 @@ module chebec_nlm
       .clk(clk),
       .rst_n(reset_n),
       .flush_rst_n(flush_reset_n),
+      .flush_hold(flush_hold),
       .scan_en(scan_en),
       .write_load(beat_accept[f]),
       .write_pixels(beat_pixels[f]),
@@ -361,6 +368,7 @@ module chebec_nlm
     .flush_rst_n(flush_reset_n),
     .scan_en(scan_en),
     .hold_start(hold_start),
+    .flush_hold(flush_hold),
     .in_valid(result_valid),
     .in_pixel(result_pixel),
     .in_frame_start(result_frame_start),

@@ -4,6 +4,7 @@ module nlm_line_buffer
   input  logic clk,
   input  logic rst_n,
   input  logic flush_rst_n,
+  input  logic flush_hold,
   input  logic scan_en,
   input  logic write_load,
   input  logic [3:0][PIXEL_BITS-1:0] write_pixels,
@@ -142,8 +143,9 @@ module nlm_line_buffer
   assign macro_data = second_word ? {held_codes[3], held_pixels[3], held_codes[2], held_pixels[2]}
                                   : {held_codes[1], held_pixels[1], held_codes[0], held_pixels[0]};
 
+  // no access on the functional port of a macro through a self-test run
   for (genvar m = 0; m < 6; m++) begin : g_macro
-    assign macro_enable[m] = read_active ? active_macros[m] : (write_now && held_macro == 3'(m));
+    assign macro_enable[m] = !flush_hold && (read_active ? active_macros[m] : (write_now && held_macro == 3'(m)));
 
     nlm_line_sram u_sram (
       .clk(clk),

@@ -59,14 +59,16 @@ module nlm_mbist (
   logic march_done;
 
   // pin register and rise detection on the free clock
-  // Both reset to 1, so that a level held high through reset is not taken as a rise.
+  // Both reset to 1, so that a level held high through reset is not taken as a rise. The previous sample reads 1
+  // while the controller is not idle, so that a rise counts only if the controller was idle at the edge that
+  // sampled it: a rise is taken from the edge after the return to operation on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b1;
       start_prev <= 1'b1;
     end else begin
       start_q <= mbist_start;
-      start_prev <= start_q;
+      start_prev <= start_q | (state != RUN_IDLE);
     end
   end
 

@@ -8,6 +8,8 @@ module nlm_stream_in
   input  logic rst_n,
   input  logic flush_rst_n,
   input  logic scan_en,
+  input  logic hold_start,
+  input  logic flush_hold,
   // framing comes from the configured size alone, so tlast and the container padding are not read
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] s_tdata,
@@ -230,6 +232,8 @@ module nlm_stream_in
   end
 
   // tready from a register, counting the beat that may already be on its way
+  // It falls at the edge that starts a self-test and stays low through the run by its own input, as well as by the
+  // flush reset.
   assign fifo_ok = fifo_count_next + 3'(ready_q) < 3'(DEPTH);
   assign frame_ok = framing_next ? (!ready_q || !at_last_next) : (start_available && !closing);
 
@@ -237,7 +241,7 @@ module nlm_stream_in
     if (!flush_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= fifo_ok && frame_ok;
+      ready_q <= fifo_ok && frame_ok && !hold_start && !flush_hold;
     end
   end
 

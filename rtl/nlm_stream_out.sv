@@ -6,6 +6,7 @@ module nlm_stream_out
   input  logic                  flush_rst_n,
   input  logic                  scan_en,
   input  logic                  hold_start,
+  input  logic                  flush_hold,
   input  logic                  in_valid,
   input  logic [PIXEL_BITS-1:0] in_pixel,
   input  logic                  in_frame_start,
@@ -33,10 +34,10 @@ module nlm_stream_out
   assign beat_done = in_valid && write_position == 2'd3;
 
   // the output register loads whenever it is empty or its beat is being taken
-  // It takes no beat at the edge that starts a self-test, the last edge before the flush, so that no beat follows
-  // the one on offer.
+  // It takes no beat at the edge that starts a self-test, nor at any edge of the run, so that no beat follows the
+  // one on offer.
   assign output_open = !m_out_tvalid || m_out_tready;
-  assign take_beat = output_open && full_beats != '0 && !hold_start;
+  assign take_beat = output_open && full_beats != '0 && !hold_start && !flush_hold;
 
   // pointers and handshake on the free clock
   always_ff @(posedge clk or negedge flush_rst_n) begin

@@ -12,6 +12,7 @@ module chebec_nlm_mbist_tb;
   localparam int ACCESS_LAST = 5125;
   localparam int OPERATIONS = 5120;
   localparam int BACKGROUND_EDGE = 2400;
+  localparam int HELD_EDGES = 5300;
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_STUCK_0 = 1;
@@ -66,6 +67,7 @@ module chebec_nlm_mbist_tb;
   int errors;
   longint cycle;
   longint start_edge;
+  longint return_edge;
 
   // fault site, at one macro at a time
   int fault_macro;
@@ -83,6 +85,8 @@ module chebec_nlm_mbist_tb;
   longint access_last [MACROS];
   int accesses [MACROS];
   int functional_accesses [MACROS];
+  int selects_after_return [MACROS];
+  int accesses_after_return [MACROS];
 
   // words left in the arrays: zero after the solid background, the checkerboard after the whole run
   event check_background;
@@ -174,6 +178,10 @@ module chebec_nlm_mbist_tb;
           if (cycle + 1 >= start_edge + 2 && `MACRO.A_MEN !== 1'b0) begin
             functional_accesses[INDEX]++;
           end
+          if (return_edge > 0 && cycle + 1 > return_edge) begin
+            selects_after_return[INDEX] += `MACRO.A_BIST_EN === 1'b1;
+            accesses_after_return[INDEX] += `MACRO.A_BIST_MEN === 1'b1;
+          end
         end
       end
 
@@ -227,10 +235,15 @@ module chebec_nlm_mbist_tb;
   endtask
 
   // one run from the rise of mbist_start at edge S, sampled low again at edge F = S + stop_offset
-  // Values are read at the falling edge, after the rising edge that loaded them.
-  task automatic self_test(int stop_offset, logic [11:0] expected, string label);
+  // With restart_offset set, mbist_start is sampled high again from F + restart_offset on, for HELD_EDGES edges past
+  // E + 1, and that rise must not be taken. Values are read at the falling edge, after the rising edge that loaded
+  // them.
+  task automatic self_test(int stop_offset, logic [11:0] expected, string label, int restart_offset = -1);
     longint stop;
-    longint return_edge;
+    longint last_edge;
+    longint ready_low_first;
+    int ready_low_edges;
+    return_edge = 0;
     for (int index = 0; index < MACROS; index++) begin
       select_first[index] = -1;
       select_last[index] = -1;
@@ -238,6 +251,8 @@ module chebec_nlm_mbist_tb;
       access_last[index] = -1;
       accesses[index] = 0;
       functional_accesses[index] = 0;
+      selects_after_return[index] = 0;
+      accesses_after_return[index] = 0;
     end
     @(negedge clk);
     start_edge = cycle + 1;
@@ -247,9 +262,15 @@ module chebec_nlm_mbist_tb;
     // every edge to the return: result cleared at S+1 and loaded at S+5128, done from S+5129 to F, inputs stopped
     // to E, which is F+1, or F+5 for an abandoned run, with the output idle
     return_edge = stop + (stop_offset >= DONE_EDGE ? 1 : 5);
-    while (cycle <= return_edge) begin
+    last_edge = return_edge + 1 + (restart_offset >= 0 ? HELD_EDGES : 0);
+    ready_low_first = -1;
+    ready_low_edges = 0;
+    while (cycle < last_edge) begin
       if (cycle == stop - 1) begin
         mbist_start = 1'b0;
+      end
+      if (restart_offset >= 0 && cycle == stop + restart_offset - 1) begin
+        mbist_start = 1'b1;
       end
       @(negedge clk);
       if (stop_offset >= DONE_EDGE && (cycle == start_edge + BACKGROUND_EDGE || cycle == start_edge + DONE_EDGE)) begin
@@ -273,9 +294,16 @@ module chebec_nlm_mbist_tb;
       if (cycle >= start_edge + 1 && cycle <= return_edge && (s_cur_tready !== 1'b0 || s_prv_tready !== 1'b0)) begin
         report($sformatf("%s: an input port ready after edge S+%0d", label, cycle - start_edge));
       end
+      if (cycle > return_edge && s_cur_tready !== 1'b1) begin
+        if (ready_low_first < 0) begin
+          ready_low_first = cycle;
+        end
+        ready_low_edges++;
+      end
     end
-    if (s_cur_tready !== 1'b1) begin
-      report($sformatf("%s: s_cur_tready low after edge E+1", label));
+    if (ready_low_edges != 0) begin
+      report($sformatf("%s: s_cur_tready low after edge E+%0d, %0d of the %0d edges checked", label,
+                       ready_low_first - return_edge, ready_low_edges, last_edge - return_edge));
     end
 
     // the documented edges at every macro, for a complete run
@@ -299,7 +327,13 @@ module chebec_nlm_mbist_tb;
       if (stop < start_edge + DONE_EDGE && access_last[index] > stop + 2) begin
         report($sformatf("%s: macro %0d operation at S+%0d, after F+2", label, index, access_last[index] - start_edge));
       end
+      if (selects_after_return[index] != 0 || accesses_after_return[index] != 0) begin
+        report($sformatf("%s: macro %0d A_BIST_EN high at %0d edges and %0d operations after edge E, so a run started",
+                         label, index, selects_after_return[index], accesses_after_return[index]));
+      end
     end
+    mbist_start = 1'b0;
+    return_edge = 0;
     repeat (8) @(negedge clk);
   endtask
 
@@ -351,6 +385,16 @@ module chebec_nlm_mbist_tb;
       fault_macro = -1;
       #0;
     end
+
+    // mbist_start high again at the return: not taken until it falls and rises, then a normal run
+    // The fault stays in at macro 0, so that a run taken by mistake would also show in mbist_fail.
+    place_fault(0);
+    self_test(DONE_EDGE + 5, 12'(fault_kind != FAULT_NONE), "complete run, mbist_start high again at F+1", 1);
+    self_test(DONE_EDGE, 12'(fault_kind != FAULT_NONE), "complete run after mbist_start held");
+    self_test(20, 12'h000, "abandoned run, mbist_start high again at E", 5);
+    self_test(DONE_EDGE, 12'(fault_kind != FAULT_NONE), "complete run after mbist_start held");
+    fault_macro = -1;
+    #0;
 
     if (errors == 0) begin
       $display("MBIST FAULTS PASS: %s at each of the %0d macros", fault_name, MACROS);
