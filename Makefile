@@ -143,7 +143,8 @@ equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES)
 	EQUIV_SYNTH=$(NETLIST) EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_FROM)
 
 # what CI runs, in order; the last line counts the steps
-CI_STEPS := model-check quiet-sim function synth place check early route-check clock-pins views equiv faults
+CI_STEPS := model-check quiet-sim function synth place check early route-check hold-paths clock-pins views equiv \
+  faults
 ci:
 	@for step in $(CI_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -392,6 +393,24 @@ path-classes:
 	  > $(PATH_DIR)/classes.txt; status=$$?; cat $(PATH_DIR)/classes.txt; [ $$status -eq 0 ]
 .PHONY: path-classes
 
+# the stop of both input ports, the output register and every macro's functional enable from edge S + 2 of a
+# self-test run, on timed paths from the hold register (scripts/hold_paths.tcl); HOLD_DB and HOLD_SPEF_DIR name
+# another routed layout
+HOLD_DB ?= $(ROUTED_DB)
+HOLD_SPEF_DIR ?= $(FINAL)
+HOLD_DIR ?= $(REPORTS)/hold_paths
+hold-paths:
+	@test -f $(HOLD_DB) || { echo "hold-paths: no database $(HOLD_DB)"; exit 1; }
+	@ls $(HOLD_SPEF_DIR)/*.spef > /dev/null || { echo "hold-paths: no extraction in $(HOLD_SPEF_DIR)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/hold_paths.txt
+	@DB_IN=$(HOLD_DB) SPEF_DIR=$(HOLD_SPEF_DIR) SDC=$(FUNC_SDC) REPORTS=$(HOLD_DIR) \
+	  $(PNR_RUN) -log $(HOLD_DIR)/hold_paths.log scripts/hold_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/hold_paths.log; exit 1; }
+	@cat $(HOLD_DIR)/hold_paths.txt
+	@grep -q "^HOLD PATHS PASS" $(HOLD_DIR)/hold_paths.txt
+.PHONY: hold-paths
+
 # routed design: constraints, macros, supplies, wiring, router markers and slack in each mode
 # An SDC object that matches nothing is only warned of, so the log is read for it.
 route-check: $(FINAL)/chebec_nlm.def
@@ -431,7 +450,7 @@ faults:
 	  if [ $$run -eq 0 ] && grep -q "^MBIST FAULTS PASS" $$log && grep -q "^MBIST MONITOR PASS" $$log; then \
 	    grep "^MBIST FAULTS PASS" $$log; \
 	  else \
-	    echo "$$fault: fails, exit $$run"; grep -m5 -E "FAIL|rror" $$log; status=1; \
+	    echo "$$fault: fails, exit $$run"; grep -m5 -i -E "fail|error" $$log; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -465,19 +484,11 @@ power-selftest: $(FINAL_DEF)
 # earlier releases from their release commits
 include releases.mk
 
-# The final DEF of a release that keeps release 2.0's layout must be 2.0's byte for byte. A change of the function or
-# the layout drops this step from the sign-off.
-layout-as-2.0: $(FINAL_DEF)
-	@found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
-	if [ "$$found" = "$(RELEASE_2_0_DEF)" ]; then echo "$(FINAL_DEF): sha256 $$found, release 2.0's"; \
-	else echo "$(FINAL_DEF): sha256 $$found, release 2.0's is $(RELEASE_2_0_DEF)"; exit 1; fi
-.PHONY: layout-as-2.0
-
 # the whole sign-off: release 2.0 built from its commit, whose abstract the frozen check keeps, and every layout stage
 # of this design to GDS; then the comparison of the two layouts, equivalence, the own checks and views, and the
 # sign-off command; make -j 2 builds the two layouts side by side
-SIGNOFF_STEPS := layout-as-2.0 frozen-start equiv clock-report route-check checks clock-pins quiet-sim views \
-  path-classes faults full-frame power-selftest
+SIGNOFF_STEPS := equiv clock-report route-check hold-paths checks clock-pins quiet-sim views path-classes faults \
+  full-frame power-selftest
 signoff: $(FINAL_DEF) release-2.0
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \

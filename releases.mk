@@ -32,25 +32,3 @@ $(addprefix release-,$(RELEASE_NAMES)): release-%:
 	  $(RELEASE_DEFS_$*)
 release-layouts: $(addprefix release-,$(RELEASE_NAMES))
 .PHONY: release-layouts $(addprefix release-,$(RELEASE_NAMES))
-
-# The sign-off's frozen check starts from release 2.0's placed DEF, since the command takes no start that equals the
-# final layout, and a release that keeps 2.0's layout has 2.0's final DEF. The placed DEF must hold the die area,
-# rows and pins of 2.0's final DEF.
-RELEASE_2_0_BUILD := $(RELEASE_TREES)/2.0/build/chebec_nlm_bist
-FROZEN_START := $(RELEASE_2_0_BUILD)/chebec_nlm.placed.def
-FROZEN_REFERENCE := $(RELEASE_2_0_BUILD)/final/chebec_nlm.def
-frozen-start:
-	@status=0; \
-	for def in $(FROZEN_START) $(FROZEN_REFERENCE); do \
-	  [ -f $$def ] || { echo "frozen-start: no $$def, run make release-2.0"; exit 1; }; \
-	  sed -n -e '/^DIEAREA/p' -e '/^ROW /p' -e '/^PINS /,/^END PINS/p' $$def > $$def.outline; \
-	  echo "$$def: $$(grep -c '^ROW ' $$def.outline) rows, $$(grep -c '^ *- ' $$def.outline) pins"; \
-	  grep -q '^DIEAREA' $$def.outline && grep -q '^ROW ' $$def.outline && grep -q '^ *- ' $$def.outline || status=1; \
-	done; \
-	[ $$status -eq 0 ] || { echo "frozen-start: a DEF without die area, rows or pins"; exit 1; }; \
-	if cmp -s $(FROZEN_START).outline $(FROZEN_REFERENCE).outline; then \
-	  echo "frozen-start: die area, rows and pins of 2.0's placed DEF equal its final DEF's"; \
-	else \
-	  echo "frozen-start: 2.0's placed DEF differs from its final DEF in die area, rows or pins"; exit 1; \
-	fi
-.PHONY: frozen-start

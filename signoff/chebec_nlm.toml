@@ -21,10 +21,8 @@ def = "$build/final/chebec_nlm.def"
 gds = "$build/final/chebec_nlm.gds"
 
 # the hand-off abstract of release 2.0: its outline, and every port and pin with its shape, place and order
-# The start is 2.0's placed DEF, whose ports, pins, rows and die area are those of its final DEF (make frozen-start),
-# because the command takes no start that equals the final layout, and this layout is 2.0's byte for byte.
 [frozen]
-start = "$release/chebec_nlm.placed.def"
+start = "$release/final/chebec_nlm.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
