@@ -257,7 +257,82 @@ foreach unit $spare_units {
   puts [format "spare groups in %s: %d for %d cells" [string trimright $unit .] $added [llength $points]]
 }
 
-puts "spare groups: $coverage for coverage, [expr {$group_count - $coverage}] in the control units, $group_count in all"
+# reach: one more group at the least crowded spot near the point of the rows that lies farthest from every group,
+# until each point outside the SRAM strips is within spare_reach of a group's center
+# A coverage tile takes its least crowded spot, so a tile's far corner can lie beyond the 300 um that the spare
+# check allows to a cell of each kind. A group's cells lie within its footprint, so the reach from its center is
+# kept shorter. The points are those of the check's grid.
+set spare_reach 280.0
+set reach_sample_step 40.0
+set reach_spot_reach 60.0
+set reach_group_limit 20
+set sample_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend sample_keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend sample_keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+dict for {side box} $strips {
+  lassign $box x1 y1 x2 y2
+  lappend sample_keepouts [list [um [expr {$x1 - $margin}]] [um [expr {$y1 - $margin}]] [um [expr {$x2 + $margin}]] \
+    [um [expr {$y2 + $margin}]]]
+}
+set reach_samples {}
+for {set y [expr {[um [$core yMin]] + $reach_sample_step / 2}]} {$y < [um [$core yMax]]} \
+  {set y [expr {$y + $reach_sample_step}]} {
+  for {set x [expr {[um [$core xMin]] + $reach_sample_step / 2}]} {$x < [um [$core xMax]]} \
+    {set x [expr {$x + $reach_sample_step}]} {
+    set outside 1
+    foreach box $sample_keepouts {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set outside 0; break }
+    }
+    if {$outside} { lappend reach_samples [list $x $y] }
+  }
+}
+proc farthest_sample {} {
+  set centers [lmap group $::placed_groups {
+    list [expr {[lindex $group 1] + [um $::group_width] / 2}] [expr {[lindex $group 2] + [um $::group_height] / 2}]
+  }]
+  set farthest {0.0 0.0 0.0}
+  foreach sample $::reach_samples {
+    lassign $sample x y
+    set nearest 1e9
+    foreach center $centers {
+      lassign $center cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > [lindex $farthest 0]} { set farthest [list $nearest $x $y] }
+  }
+  return $farthest
+}
+set reach_groups 0
+while {1} {
+  lassign [farthest_sample] distance x y
+  if {$distance <= $spare_reach} break
+  if {$reach_groups >= $reach_group_limit} {
+    puts [format "spare reach: %d groups added, and a point at %.0f %.0f um still lies %.0f um from a group" \
+      $reach_groups $x $y $distance]
+    break
+  }
+  set spot [find_spot [dbu $x] [dbu $y] $reach_spot_reach]
+  if {![llength $spot]} {
+    puts [format "spare reach: no room near %.0f %.0f um, %.0f um from a group" $x $y $distance]
+    break
+  }
+  spare_group {*}$spot reach
+  incr reach_groups
+}
+puts [format "spare groups for reach: %d, farthest point %.0f um from a group's center" $reach_groups \
+  [lindex [farthest_sample] 0]]
+
+puts "spare groups: $coverage for coverage, [expr {$group_count - $coverage - $reach_groups}] in the control units,\
+  $reach_groups for reach, $group_count in all"
 puts "spare cells: $spare_count, each with its own tie cell"
 set out [open $::env(REPORTS)/spare_groups.txt w]
 foreach group $placed_groups {
