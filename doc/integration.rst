@@ -247,14 +247,12 @@ usually drives a wire longer than the one it replaces.
 Number and place
 ~~~~~~~~~~~~~~~~
 
-Two rules set the number of groups, and both work on the placed cells, so
+Three rules set the number of groups, and all work on the placed cells, so
 they follow the design if its size changes.
 
 * Coverage. The core is cut into tiles of 200 um, and every tile with rows
   outside the SRAM strips and the macro channels gets one group, in the
-  least crowded spot within 80 um of its center. Every point of the array
-  is then within 300 um (Manhattan) of a spare of each kind, and
-  ``make spares`` fails beyond that.
+  least crowded spot within 80 um of its center.
 * Control units. Each window (``g_frame[i].u_window``) and the sequencer
   (``u_sequencer``) get one more group for every 250 of their cells, and at
   least eight. These units hold the frame, border and lane scheduling, so a
@@ -263,13 +261,19 @@ they follow the design if its size changes.
   are spread by cutting its placed cells in two along the longer side of
   their spread, with the groups shared in proportion, until each part has
   one group, which stands at the part's median.
+* Reach. While a point of the rows outside the SRAM strips lies more than
+  280 um (Manhattan) from every group's center, one more group goes to the
+  least crowded spot within 60 um of the farthest point. A coverage group
+  can stand near its tile's edge, which leaves the far corner beyond the
+  reach. Every point of the array is then within 300 um of a spare of each
+  kind, and ``make spares`` fails beyond that.
 
 The SRAM strips, with their halos and pin zones, hold no spares, because
 the line buffers' paths to and from the macros have no slack for a cell
 pushed aside. A fix in a line buffer uses the spares at the strip's edge,
 up to about 620 um away.
 
-The rules give these groups on the layout of release 1.1:
+The rules give these groups (run r49):
 
 ===================================  ======  =====================
 Rule                                 Groups  Spares and ties
@@ -278,12 +282,13 @@ coverage                                 95  950 and 950
 ``g_frame[0].u_window`` (6,954)          28  280 and 280
 ``g_frame[1].u_window`` (5,954)          24  240 and 240
 ``u_sequencer`` (1,086)                   8  80 and 80
-all                                     155  1,550 and 1,550
+reach                                     2  20 and 20
+all                                     157  1,570 and 1,570
 ===================================  ======  =====================
 
-There the groups take 35,716 um2, 0.74% of the core,
-which brings the routed utilization from 67.27% to 68.01% (run r27). The
-routed utilization of release 2.0 with the spares is 68.09% (run r41).
+The groups take 36,177 um2, 0.75% of the core, which brings the routed
+utilization from 67.33% to 68.08%, and the farthest point of the array lies
+267 um from a spare of its kind (run r49).
 
 The groups are made at the end of the global placement stage, after the
 scan chains are stitched (``flow/spares.tcl``). Each group is fixed on legal

@@ -491,3 +491,26 @@ overflowing gcell edges. Area is the die.
      - 0 (main rules, 590)
      - 4.912
      - :doc:`r48_release_2_0_1`
+   * - r49
+     - d64ec03 to 64b2487
+     - self-test return and stop mended; ``make hold-paths`` fails on 2.0's layout and passes on the new one; first
+       layout (ef29674) failed the spare reach and one net's extraction, rebuilt from global placement at 64b2487
+     - 125,537
+     - +0.488
+     - 0
+     - +0.104
+     - 93 / 88
+     - not run
+     - 4.912
+     - :doc:`r49_selftest_return`
+   * - r50
+     - 64b2487, r49's layout
+     - ``--record`` of the recorded figures: 15 passed, seven of 18 rows changed
+     - 125,525 (sign-off's count)
+     - +0.488
+     - 0
+     - +0.104
+     - n/a
+     - n/a
+     - 4.912
+     - :doc:`r50_record`
