@@ -5,12 +5,11 @@ Chebec-NLM integration
 frame-store DMA with its stream pins on the west edge, where the stream
 interconnect of the chip runs, and it needs one supply, one clock, one reset
 and the scan controls. Its ports and their behaviour are given in
-:doc:`interface`. The figures below come from the layout of release 2.0,
-built in run r40 and signed off in the release run r41, which this
-repository builds byte for byte and signed off again as release 2.0.1 in
-the release run r48. A figure that was measured only on the
-layout of release 1.1 names its run (r27). The README lists every target
-with its figure, and :doc:`releases` gives the figures of every release.
+:doc:`interface`. The figures below come from the layout of release 2.1,
+built in run r49 and signed off in the release run r51. A figure that was
+measured on the layout of an earlier release names its run. The README lists
+every target with its figure, and :doc:`releases` gives the figures of every
+release.
 
 Views
 -----
@@ -76,7 +75,7 @@ directions and widths of the LEF, the three Liberty files and both netlists
 equal the ports of ``rtl/chebec_nlm.sv``, and the LEF's outline and pins
 equal the final DEF's. At each corner, the setup and hold slack of every port
 timed through the view equals that of the routed block timed on its SPEF
-within 10 ps. The largest difference was 3.6 ps (run r48), from the linear
+within 10 ps. The largest difference was 3.2 ps (run r49), from the linear
 interpolation of the view's tables between their load points, so 10 ps leaves
 room for other loads of the same range. The check failed as it should on a
 LEF with one pin moved, on a Liberty without one pin, and on the slow view
@@ -114,9 +113,9 @@ grid must connect to every strap from TopMetal2, which the block leaves
 entirely to the chip.
 
 The static IR drop inside the block, computed by sign-off with ideal supplies
-at the TopMetal1 pins and the workload's power, is 0.114% on VDD and 0.114%
-on VSS (run r41). A self-test run, in which every macro is accessed in every
-cycle, gives 0.117% on VDD and 0.123% on VSS (run r41). Of the 3% that the
+at the TopMetal1 pins and the workload's power, is 0.145% on VDD and 0.108%
+on VSS (run r51). A self-test run, in which every macro is accessed in every
+cycle, gives 0.140% on VDD and 0.103% on VSS (run r51). Of the 3% that the
 specification allows each rail, that leaves the rest to the chip's grid from
 its pads or bumps down to the block's straps.
 
@@ -133,7 +132,7 @@ clock that the chip delivers to the pin.
 
 The clock pin is on the south edge, and the block's own tree reaches its
 registers after the insertion delay below, measured from the pin on the
-routed block (``make clock-report``, nominal arrivals, run r40). The SRAM
+routed block (``make clock-report``, nominal arrivals, run r49). The SRAM
 clocks are deliberately earlier than the registers, because the SRAM read
 path needs the lead. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are on one
 net and arrive together.
@@ -142,10 +141,10 @@ net and arrive together.
 Corner                   Registers, min to max     SRAM clock pins
                          (mean)
 =======================  ========================  ==========================
-slow (1.08 V, 125 C)     2.242 to 2.546 ns         1.673 to 1.927 ns
-                         (2.437 ns)
-fast (1.32 V, -40 C)     0.959 to 1.139 ns         0.754 to 0.879 ns
-                         (1.062 ns)
+slow (1.08 V, 125 C)     2.322 to 2.580 ns         1.799 to 1.880 ns
+                         (2.471 ns)
+fast (1.32 V, -40 C)     1.023 to 1.199 ns         0.827 to 0.886 ns
+                         (1.099 ns)
 typical (1.20 V, 25 C)   not measured              not measured
 =======================  ========================  ==========================
 
@@ -153,7 +152,7 @@ The port budgets count from the mean arrival at the registers, and the
 Liberty views carry the delay from the pin. The chip's tree must therefore
 clock the registers that talk to the block about the block's mean insertion
 delay later than the block's ``clk`` pin, or else budget the difference: a
-chip register clocked at the same time as the pin sees 2.44 ns less setup
+chip register clocked at the same time as the pin sees 2.47 ns less setup
 time on the block's inputs at the slow corner, and a register clocked at the
 block's mean arrival sees the budgets of Port timing.
 
@@ -199,7 +198,7 @@ Scan
 
 Every flip-flop is a scan flip-flop. They are stitched after placement into
 eight chains from ``scan_in[i]`` to ``scan_out[i]``, each 2,133 or 2,134
-flip-flops long (17,068 in all, run r40), and each chain shifts its
+flip-flops long (17,068 in all, run r49), and each chain shifts its
 data out uninverted. Shift runs
 at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` high, and the
 constraints of the ``shift`` mode give the tester's pads and the chip's
@@ -389,29 +388,29 @@ Power
 -----
 
 Three figures are handed over, from the project's own check (``make power``)
-on the routed netlist of release 2.0's layout (runs r40 and r48): standard cells only, clock tree
-included, SRAM macros and spare cells left out, typical corner (1.20 V, 25 C), parasitics of
-the typical RC corner, and activity from the simulator's gate-level run of
+on the routed netlist (run r49): standard cells only, clock tree included,
+SRAM macros and spare cells left out, typical corner (1.20 V, 25 C),
+parasitics of the typical RC corner, and activity from the simulator's gate-level run of
 each bench test from a defined start (64x48 frames at 160 MHz).
 
 =========================  ==========  ==============
 Run                        Power       Share of full
 =========================  ==========  ==============
-workload (temporal)        142.99 mW        100%
-idle, clock running        7.21 mW          5.0%
-spatial-only               78.14 mW         54.6%
+workload (temporal)        143.31 mW        100%
+idle, clock running        7.11 mW          5.0%
+spatial-only               78.26 mW         54.6%
 =========================  ==========  ==============
 
 The workload run puts 9.49 mW into the twelve SRAM macros, from their
 Liberty. On the layout of release 1.1 the idle and spatial-only runs put
 0.99 mW and 5.24 mW into them (run r30). The sign-off command's own figure
-for the workload, 179.68 mW (run r41), counts the macros too and takes its activity from its own run of the bench. Its timer
-prices each clock toggle of a flip-flop with the Liberty's unconditional
+for the workload, 179.98 mW (run r50), counts the macros too and takes its
+activity from its own run of the bench. Its timer prices each clock toggle of a flip-flop with the Liberty's unconditional
 table on top of the conditional ones, which the project's check and the
 kit's tables do not, and that is most of the difference (record r21).
 Neither figure includes glitch power.
 
-A self-test run takes 103.99 mW, 76.84 mW of it in the macros and the
-remaining 27.15 mW in the standard cells, from the sign-off command's power check with
-the bench's self-test run as the workload (``make power-selftest``, runs
-r41 and r48).
+A self-test run takes 103.97 mW, 76.84 mW of it in the macros and the
+remaining 27.13 mW in the standard cells, from the sign-off command's power
+check with the bench's self-test run as the workload (``make
+power-selftest``, run r51).

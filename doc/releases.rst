@@ -3,7 +3,7 @@ Chebec-NLM releases
 
 A release of ``chebec_nlm`` is a commit of this repository whose layout was
 built from a clean checkout and judged by the sign-off command with the
-release bars (``--release``) in one release run. Release 2.0.1 is the
+release bars (``--release``) in one release run. Release 2.1 is the
 design that this repository builds. Every earlier release is built again
 from its own commit, and its final DEF is compared with that of its release
 run.
@@ -11,6 +11,7 @@ run.
 =======  ====================  ===============================  ===============================================
 Release  Commit                Release run                      Change
 =======  ====================  ===============================  ===============================================
+2.1      bd25aac               r51, extra DRC rules r52         self-test start and stop mended, new layout
 2.0.1    5549aa2               r48                              release 2.0 as the repository's one design
 2.0      d29daea               r41, extra DRC rules r42         memory self-test of the twelve SRAMs
 1.3      f5d3b0c               r38, again r43, the grade's      release 1.2 and its 180 MHz grade
@@ -33,6 +34,7 @@ Release        Final DEF, as built at the release commit        sha256
 1.3, grade     ``build/chebec_nlm_180/final/chebec_nlm.def``    ``bd70a320d775e62bafacac072cf27df41b4c7bb53102aa580345400ed8b2c44b``
 2.0            ``build/chebec_nlm_bist/final/chebec_nlm.def``   ``dd81f7bf91fcd24e8cd0788e127268f910c84695bc78fee4b0f4d96bcfc0d286``
 2.0.1          ``build/chebec_nlm/final/chebec_nlm.def``        2.0's
+2.1            ``build/chebec_nlm/final/chebec_nlm.def``        ``a30c65c53d52cbccb7f95f76fc25a2ed5aea2f4951abc4c09bfd5ede3a1ea908``
 =============  ===============================================  ================================================================
 
 Building and signing off an earlier release
@@ -60,9 +62,9 @@ At f5d3b0c this signs off 1.1, the 1.2 change and the grade, and at d29daea
 it signs off release 2.0. The README at each release commit names that
 release's command and the thread settings of its release run. The sign-off
 command's lock check compares the checkout with the specification's locked
-files, which now hold 2.0.1's RTL, bench and limits. An earlier release
-passes that check only against the locked files of its own time, and has
-not been signed off again since they changed.
+files, which now hold 2.1's bench, limits and 13 of its RTL files. An
+earlier release passes that check only against the locked files of its own
+time, and has not been signed off again since they changed.
 
 A release run of a block of over 10,000 cells leaves out the kit's extra
 DRC rules. They run on a built layout with ``signoff run
@@ -72,6 +74,56 @@ grade (r39, 862 rules, no marker, 105 minutes alone), 2.0 (r42, 862 rules,
 no marker, 112 minutes alone) and 1.2 (r44, 862 rules, no marker, 117
 minutes beside the release run r43). A layout that changes needs such a run
 again.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the start and the stop of the memory self-test and is a
+new layout built from the mended RTL, with release 2.0's outline, ports,
+pins and pin order. It is commit bd25aac, signed off by the release run
+r51 from a clean checkout of it (``make -j 2 signoff THREADS=6
+SIGNOFF_JOBS=5 SIGNOFF_FLAGS="--release -v"``). The README gives its
+targets and results.
+
+- A rise of ``mbist_start`` counts only if the controller was idle at the
+  edge that sampled it, so a rise is taken again from edge ``E + 1`` on.
+  In 2.0 a rise sampled at the return edge ``E`` started a second run.
+- Both ``tready`` registers, the output register's load and every macro's
+  functional enable stop from edge ``S + 2`` on a synchronous term of the
+  hold register, on paths that the timer checks. In 2.0 the stop rested on
+  the asynchronous clear of the function's reset, which no timing check
+  follows, and the clear arrived up to 1.941 ns after the setup time of
+  its slowest end at the slow corner (``make hold-paths``, run r49).
+- The spare step adds groups wherever a point of the array lies beyond
+  the reach of the coverage groups (157 groups in all).
+
+``make hold-paths`` joined CI and ``make signoff``. The frozen check starts
+from release 2.0's final DEF again, since the layout is no longer 2.0's.
+The steps of 2.0.1's sign-off that compared its layout with 2.0's
+(``make layout-as-2.0`` and ``make frozen-start``) run at its commit
+5549aa2. No change of 2.1 was made as an ECO or a metal-only change, and the
+flow's post-route repair stage stays as it was.
+
+=============================  ===================  ===================
+Figure                         2.0.1 (r48)          2.1 (r51)
+=============================  ===================  ===================
+setup, slow corner             +0.423 ns            +0.488 ns
+hold, fast corner              +0.103 ns            +0.104 ns
+workload power (own)           142.99 mW            143.31 mW
+self-test power                103.99 mW            103.97 mW
+IR drop, workload              0.114% / 0.114%      0.145% / 0.108%
+IR drop, self-test             0.117% / 0.123%      0.140% / 0.103%
+utilization with spares        68.09%               68.08%
+spare groups                   155                  157
+global route overflow          74 / 71              93 / 88
+synthesized cells              125,461              125,537
+mutants caught                 28 of 30             28 of 30
+=============================  ===================  ===================
+
+The kit's extra DRC rules ran on 2.1's final DEF in r52 (862 rules, no
+marker). CI ran on 5b0323e from a clean checkout with an empty home in
+2,132 s, beside the first attempt of r51, which was ended for lack of
+memory beside r52 and is recorded there.
 
 Release 2.0.1
 -------------

@@ -514,3 +514,26 @@ overflowing gcell edges. Area is the die.
      - n/a
      - 4.912
      - :doc:`r50_record`
+   * - r51
+     - bd25aac, clean checkout, six threads
+     - release run of 2.1 (``make -j 2 signoff``, release bars): SIGNOFF PASS chebec_nlm (31 passed), final DEF
+       r49's; a first attempt was ended for lack of memory beside r52
+     - 125,537
+     - +0.488
+     - 0
+     - +0.104 (both modes)
+     - 93 / 88 (as r49)
+     - 0 (main rules, 590)
+     - 4.912
+     - :doc:`r51_release_2_1`
+   * - r52
+     - 64b2487, r49's layout
+     - the kit's extra DRC rules on 2.1's final DEF, 173 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules)
+     - 4.912
+     - :doc:`r52_extra_rules`
